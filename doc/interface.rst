@@ -107,7 +107,7 @@ length     8     data blocks in each generated frame, 0 to 255
 handled    1     the client's blocks go to a test column (read only)
 ========== ===== ============================================================================
 
-A client whose handled bit is set is a tested client. A write that sets mode 1 or 2 sets the handled bit. A write that sets mode 0 clears it only when the client's mode was 1. A client that leaves generate therefore stays handled, because its generator must finish its frame first (see Mode changes), and from then on its blocks are passed by its column.
+A client whose handled bit is set is a tested client. A write that sets mode 1 or 2 sets the handled bit. A write that sets mode 0 clears it only when the client's mode was 1 and the client has not been written to generate since the last core reset. A client that has been in generate therefore stays handled until the next core reset, because its generator must be able to finish its frame (see Mode changes), and while its mode is 0 its blocks are passed by its column.
 
 A client whose handled bit goes from 0 to 1 is marked for initialization. The first handled block of the client after the write starts from the initial context, and every block of the client in that cycle does too. Blocks that carry a clear handled bit are passed unchanged, whatever the client table says, and leave the mark in place.
 
@@ -192,7 +192,40 @@ A checker that starts, after initialization or after leaving generate, starts wi
 
 While a change out of generate is pending, the generator takes its rate as 0: the credit falls by 256 for each frame block and stays as it is for each idle. A client written back to generate before its exit is complete keeps its generator, and continues from that credit with the rate of the new write.
 
-A client that left generate stays handled. A later write to pass leaves it handled. A write to pass from check clears the handled bit at once, so do not write a client out of generate and then through check to pass before its exit is complete, or its last generated frame can be cut.
+Any number of client writes can reach a client before its exit from generate is complete. Its handled bit stays set through all of them, and the exit stays pending until the generator would send a block between frames outside an incoming frame, or until a write puts the client back into generate. The table gives the state after each order of writes, starting from a client in generate with its last frame still being sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Writes, in order
+     - Handled
+     - Pending exit
+     - When the exit completes
+   * - check
+     - 1
+     - yes, at rate 0
+     - the checker starts
+   * - pass
+     - 1
+     - yes, at rate 0
+     - blocks are passed by the column and not counted
+   * - check, then pass
+     - 1 after each write
+     - yes, at rate 0
+     - blocks are passed by the column and not counted
+   * - pass, then check
+     - 1 after each write
+     - yes, at rate 0
+     - the checker starts
+   * - check or pass, then generate
+     - 1 after each write
+     - no: the generator continues from its credit at the new rate
+     - no exit takes place
+
+The mode that applies when the exit completes is the one of the last write. The generator's last frame therefore leaves whole, and every later block of the client is passed, checked or generated as that mode says.
+
+Release 1.0 of the engine differs in one rule. There a write to pass from check clears the handled bit whatever the client's history, so a client written out of generate and then through check to pass before its exit is complete has its blocks passed unchanged from then on, and its last generated frame can be cut. Firmware for a 1.0 engine must not write that sequence.
 
 Statistics
 ----------
