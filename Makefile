@@ -6,7 +6,8 @@ include tools/tools.mk
 TOP := fte
 BUILD := build/flow
 STAMPS := $(BUILD)/inputs
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN := design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 export FLOW_TOP := $(TOP)
 export FLOW_RESULTS := $(BUILD)
@@ -34,7 +35,7 @@ update_stamp = mkdir -p $(@D) && { echo '$(2)'; $(TOOL_VERSIONS); sha256sum $(1)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 # Synthesis
-SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/kit.mk design.json
+SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/kit.mk $(DESIGN)
 
 $(STAMPS)/synth: FORCE
 	@$(call update_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
@@ -181,9 +182,10 @@ formal:
 
 .PHONY: test ci-flow
 
-# Lock, design description, bench runs, coverage and mutants
-test:
+# Lock, design description, bench runs, coverage and mutants, then the ECO's bench on the patched copies
+test: eco-sources
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
+	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
 
 # The flow at full size to GDS, with the checks on its layout and netlists
 ci-flow: place
@@ -197,6 +199,7 @@ ci-flow: place
 	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	$(MAKE) formal
+	$(MAKE) eco
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
@@ -245,10 +248,36 @@ ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_S
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	@$(call update_stamp,$(ROUTE_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
 
+ifeq ($(ECO_START),)
 $(BUILD)/routed.odb: $(STAMPS)/route
 	@echo "routing: $(TOP)"
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -A8 "^Routing summary" $(BUILD)/route.log
+else
+# In an ECO's build the routed database comes from the ECO stage on the start database: the edit list of the
+# cone script, placement of the new cells with every other cell locked, and routing of the touched nets
+ECO_AVOID ?= $(BUILD)/eco_avoid.txt
+ECO_CONE_INPUTS := $(ECO_BASE)/synth.v $(ECO_BASE)/final.v $(BUILD)/synth.v scripts/eco_cone.py flow/kit.mk $(wildcard $(ECO_AVOID))
+
+$(STAMPS)/eco_cone: $(BUILD)/synth.v FORCE
+	@$(call update_stamp,$(ECO_CONE_INPUTS),$(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
+
+$(BUILD)/eco_edits.txt: $(STAMPS)/eco_cone
+	python3 scripts/eco_cone.py --base $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --layout $(ECO_BASE)/final.v \
+		$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --liberty ,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) \
+		--reuse --substitute $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
+
+ECO_INPUTS := $(ECO_START) $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
+
+$(STAMPS)/eco: $(BUILD)/eco_edits.txt FORCE
+	@$(call update_stamp,$(ECO_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
+
+$(BUILD)/routed.odb: $(STAMPS)/eco
+	@echo "ECO: $(TOP) from $(ECO_START)"
+	ECO_START=$(ECO_START) ECO_EDITS=$(BUILD)/eco_edits.txt $(LAYOUT) flow/eco.tcl > $(BUILD)/route.log 2>&1 || \
+		{ tail -20 $(BUILD)/route.log; exit 1; }
+	@grep -A10 "^Routing summary" $(BUILD)/route.log
+endif
 
 groute: $(BUILD)/cts.odb
 	@echo "global route: $(TOP)"
@@ -394,3 +423,56 @@ signoff: gds views
 	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	signoff run signoff/fte.toml -j 8
+	$(MAKE) eco-signoff
+
+# ---------------------------------------------------------------------------
+# Functional ECO 1 on the routed 1.0 database: patched copies of the RTL, bench and design description, the
+# copy's synthesis, the cone, the ECO stage, and the same later stages and checks as the base
+# ---------------------------------------------------------------------------
+
+ECO := fte_eco1
+ECO_DIR := build/$(ECO)
+ECO_PATCHES := $(addprefix eco/$(ECO)_,rtl.patch tb.patch design.patch)
+
+# The later stages run in a make of their own on the ECO's folders, with the routed database from the ECO stage
+eco_make = $(MAKE) --no-print-directory DESIGN=$(ECO_DIR)/design.json BUILD=$(ECO_DIR)/flow VIEWS=$(ECO_DIR)/views VERIF=$(ECO_DIR)/verif \
+	ECO_START=$(BUILD)/final.odb ECO_BASE=$(BUILD)
+
+.PHONY: eco-sources eco-synth eco eco-views eco-checks eco-equivalence eco-signoff
+
+$(ECO_DIR)/inputs/sources: FORCE
+	@$(call update_stamp,$(sort $(RTL) $(shell find tb -type f)) design.json $(ECO_PATCHES),$(ECO))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/inputs/sources
+	@echo "ECO sources: $(ECO)"
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/design.json
+	cp -r rtl tb design.json $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
+
+eco-sources: $(ECO_DIR)/design.json
+
+eco-synth: eco-sources
+	@$(eco_make) synth
+
+# The ECO's layout to GDS, on the base's final database
+eco: eco-sources gds
+	@$(eco_make) gds
+	python3 scripts/check_stage_slack.py --stage eco $(ECO_DIR)/flow/route.log $(ECO_DIR)/flow/finish.log
+
+eco-views: eco
+	@$(eco_make) views views-check
+
+# The project's own checks on the ECO layout: rules, SLVT share, scan shift, four-state reset, clock figures
+eco-checks: eco
+	@$(eco_make) backend-checks clock-report
+	@$(eco_make) four-state RTL_COPY=$(ECO_DIR)/rtl
+	@$(eco_make) four-state-netlist NETLIST=$(ECO_DIR)/flow/final.v
+
+# Patched synthesis against the patched RTL, then the ECO netlist against the patched synthesis
+eco-equivalence: eco
+	@$(eco_make) equivalence NETLIST=$(ECO_DIR)/flow/final.v
+
+# The command first, then the project's checks on the ECO layout, the proofs last
+eco-signoff: eco
+	signoff run signoff/$(ECO).toml -j 8 --out build/signoff/$(ECO)
+	$(MAKE) eco-views eco-checks eco-equivalence

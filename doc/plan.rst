@@ -450,6 +450,42 @@ The stage 2 and 3 figures count 40 ps a logic level in LVT. In stage 3 the 64-en
 
 Both lane buses enter and leave registers with no logic between them and the port, apart from the reset gating of the valid bits.
 
+Functional ECO 1
+----------------
+
+Release 1.0 clears a client's handled bit on a write to pass from check, even while the client's exit from generate is still pending, so a client written out of generate and then through check to pass can lose the end of its last generated frame. ECO 1 (``fte_eco1``) keeps every client that has been written to generate handled until the next core reset, as Interface of the FlexE client test engine now states under Client table and Mode changes. It is made on the routed 1.0 database, and the 1.0 RTL, bench and scripts stay as they are, so that ``make`` still rebuilds the 1.0 layout unchanged.
+
+The RTL change is ``eco/fte_eco1_rtl.patch``, applied to a copy of ``rtl/``. Each client table entry gets one register, ``entry_generated``, set by a write of mode 2 and cleared by a core reset, on the entry's own clock gate. The handled bit after a write of mode 0 gains one term, the written client's handled bit and ``entry_generated`` selected by the write's client number, and it joins the old decision last, so that it adds one gate to the write path rather than a second table read ahead of it.
+
+Cone of the change
+~~~~~~~~~~~~~~~~~~
+
+The cone is found from the two synthesized netlists by ``scripts/eco_cone.py`` and is stated here from the patch:
+
+=============================================================== ======= =============================================================
+Registers                                                       Count   Change
+=============================================================== ======= =============================================================
+``u_lookup.g_client[*].entry_generated``                        64      new, one a client table entry
+``u_lookup.g_client[*].entry_handled``                          64      next state: the handled bit after a client write
+``u_lookup.g_calendar[*].g_entry[*].g_slot.entry_handled``      120     next state: the copies of that bit in both calendars
+=============================================================== ======= =============================================================
+
+Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. The logic between those registers and the client number of the write is shared: one 64-to-1 selection of ``entry_generated`` and the write's decision, about 60 cells, plus one gate a new register for its next state. The new registers take 64 scan flops, stitched into the core chains next to a register of their own entry.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets follow from the cone. The new logic is 64 flops and at most about 250 cells of the patched synthesis. The ECO's repair may buffer and resize each new cell, so no more than three more cells are allowed for each, and at most 1,000 cells are added in all. The old logic that only the changed registers read is a few gates ahead of their inputs, so at most 50 cells are removed. No start cell may move, since every start cell is locked while the new cells are placed. Every net with a new or moved pin is routed again, about two for each added cell, and the router may move a neighbour, so at most 4,000 nets are rerouted. The layout keeps its ports, pins, pin order, outline, clock tree (apart from the 64 new sinks) and the place of every start cell, and the ECO stage fails like the base flow on a router violation, negative slack in any scene, an unconstrained endpoint or an unrouted net.
+
+=================== ====== =================================================================
+Figure              Bound  Reason
+=================== ====== =================================================================
+``cells_added``     1,000  64 flops and about 250 cone cells, with up to three repair cells each
+``cells_removed``   50     old gates that only the changed registers read
+``cells_moved``     0      every start cell is locked
+``nets_rerouted``   4,000  about two nets for each added cell, and the router's neighbours
+=================== ====== =================================================================
+
 Verification
 ------------
 

@@ -1,0 +1,104 @@
+include = "signoff/fte_eco1.limits.toml"
+design = "build/fte_eco1/design.json"
+
+[vars]
+layout = "build/fte_eco1/flow"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/fte_eco1/tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot_sync.request"]
+stages = 3
+reason = "snapshot request, a four-phase handshake level from tb_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot_sync.request_seen"]
+stages = 2
+reason = "snapshot acknowledge, the request level seen in clk and returned to tb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers and come straight from the pins, held while patterns shift"
+
+# The ECO starts from the routed 1.0 layout and keeps its ports, pins, outline, clock tree and every cell's place
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+    # new registers, each a new sink of its client entry's clock gate
+    "u_lookup.g_client[*].entry_generated$_SDFF_PP0_",
+    # gates swept once nothing read them, as the ECO stage's sweep record lists them
+    "remap9933",
+    "remap9932",
+    "_093051_",
+    "_093034_",
+    "_093046_",
+    "_093038_",
+    "_091541_",
+    "_091542_",
+    "remap8771",
+    "_091041_",
+    "_091182_",
+    "_091042_",
+    "_090602_",
+    "_091040_",
+    "_091536_",
+    "_091534_",
+    "remap8773",
+    "_081258_",
+    "_091540_",
+    "_081256_",
+    "_091539_",
+    "_091035_",
+    "_091036_",
+    "_081257_",
+]
+reason = "the ECO adds one register a client entry on that entry's gated clock, and sweeps the old gates that only the changed registers read"
+
+# The ECO's own targets, derived from its cone in the plan
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
