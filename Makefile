@@ -199,7 +199,6 @@ ci-flow: place
 	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	$(MAKE) formal
-	$(MAKE) eco
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
@@ -265,7 +264,7 @@ $(STAMPS)/eco_cone: $(BUILD)/synth.v FORCE
 $(BUILD)/eco_edits.txt: $(STAMPS)/eco_cone
 	python3 scripts/eco_cone.py --base $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --layout $(ECO_BASE)/final.v \
 		$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --liberty ,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) \
-		--reuse --substitute $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
+		--reuse --substitute --shared-cut $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
 
 ECO_INPUTS := $(ECO_START) $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
 

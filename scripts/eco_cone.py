@@ -13,6 +13,7 @@ apply, and the equivalence proofs then decide what the random values only sugges
 import argparse
 import gzip
 import random
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -52,6 +53,9 @@ def read_lefs(paths):
     return outputs
 
 
+RAW_FUNCTIONS = {}
+
+
 # Read the output functions of the combinational cells from Liberty
 def read_functions(paths):
     functions = {}
@@ -66,6 +70,7 @@ def read_functions(paths):
                 continue
             for pin, function in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*output\s*;[^{}]*?"
                                             r"\bfunction\s*:\s*\"([^\"]*)\"", body, re.S):
+                RAW_FUNCTIONS.setdefault(cell, {})[pin] = function
                 expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
                 expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"value['\1']", expression)
                 functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}/{pin}", "eval")
@@ -199,6 +204,129 @@ class Simulation:
         return values
 
 
+# A Liberty function as an SMT-LIB term over the terms of its pins
+def smt_term(function, pins):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!'*&+|^()]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        terms = [parse_xor()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(parse_xor())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    def parse_xor():
+        terms = [parse_and()]
+        while peek() == "^":
+            take()
+            terms.append(parse_and())
+        result = terms[0]
+        for term in terms[1:]:
+            result = f"(xor {result} {term})"
+        return result
+
+    def parse_and():
+        terms = [parse_not()]
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(parse_not())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def parse_not():
+        if peek() == "!":
+            take()
+            return f"(not {parse_not()})"
+        token = take()
+        if token == "(":
+            term = parse_or()
+            take()
+        else:
+            term = pins[token]
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    term = parse_or()
+    if position != len(tokens):
+        fail(f"unparsed Liberty function '{function}'")
+    return term
+
+
+class Prover:
+    """Decides with z3 whether two nets carry the same logic, with registers, macros and ports as free inputs."""
+
+    def __init__(self, outputs, seconds):
+        self.outputs = outputs
+        self.defined = set()
+        self.checks = 0
+        self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True, bufsize=1)
+        self.send(f"(set-option :timeout {int(seconds * 1000)})")
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def symbol(self, prefix, net):
+        return "|" + prefix + ":" + net.replace("|", "/") + "|"
+
+    def define(self, netlist, prefix, net, replaced=None):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = self.symbol(prefix, current)
+            if name in self.defined:
+                stack.pop()
+                continue
+            if replaced and current in replaced:
+                self.send(f"(define-fun {name} () Bool {replaced[current]})")
+                self.defined.add(name)
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                self.send(f"(define-fun {name} () Bool false)")
+            elif driver[0] == "port" or netlist.sequential(driver[0]):
+                key = self.symbol("leaf", f"port {current}" if driver[0] == "port" else f"{driver[0]} {driver[1]}")
+                if key not in self.defined:
+                    self.send(f"(declare-const {key} Bool)")
+                    self.defined.add(key)
+                self.send(f"(define-fun {name} () Bool {key})")
+            else:
+                gate, pin = driver
+                master = netlist.masters[gate]
+                inputs = {p: n for p, n in netlist.pins[gate].items() if p not in self.outputs[master]}
+                waiting = [n for n in inputs.values() if self.symbol(prefix, n) not in self.defined]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                term = smt_term(RAW_FUNCTIONS[master][pin], {p: self.symbol(prefix, n) for p, n in inputs.items()})
+                self.send(f"(define-fun {name} () Bool {term})")
+            self.defined.add(name)
+            stack.pop()
+        return self.symbol(prefix, net)
+
+    # True only on a proof; an unknown answer or a time-out counts as different
+    def equal(self, first, second):
+        self.checks += 1
+        self.send(f"(push 1)(assert (not (= {first} {second})))(check-sat)(pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            fail(f"z3 answered '{answer}'")
+        return answer == "unsat"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="synthesized netlist of the released RTL")
@@ -206,6 +334,9 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_SL", help="gate that joins new logic to an old net")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_SL", help="gate that joins new logic to an old net")
+    parser.add_argument("--prove-seconds", type=float, default=20, help="time for each proof that two nets are equal")
     parser.add_argument("--avoid", help="file of layout nets that new logic must not be taken from")
     parser.add_argument("--reuse", action="store_true", help="take layout nets of equal random value for new logic")
     parser.add_argument("--substitute", action="store_true", help="try one new net in place of a lost base net")
@@ -227,19 +358,12 @@ def main():
     base_signature = simulation.compute(base, outputs)
     new_signature = simulation.compute(new, outputs)
     layout_signature = simulation.compute(layout, outputs)
+    prover = Prover(outputs, arguments.prove_seconds)
     constant = {0, simulation.mask}
-
-    # A net that is 1, or 0, on only a few of the random values is too rare to be told from another by them: such
-    # logic is copied, never taken from a net of equal value
-    least = max(16, arguments.width // 256)
-
-    def telling(value):
-        ones = bin(value).count("1")
-        return least <= ones <= arguments.width - least
 
     by_signature = defaultdict(list)
     for net, value in layout_signature.items():
-        if telling(value) and net in layout.driver:
+        if value not in constant and net in layout.driver:
             by_signature[value].append(net)
     print(f"eco cone: {len(base.masters)} base cells, {len(new.masters)} new cells, {len(layout.masters)} layout cells")
 
@@ -257,6 +381,40 @@ def main():
                      new_signature[net] != base_signature.get(base.pins[name].get(pin))]
         if differing:
             changed[name] = differing
+    # An input that reads a new register is changed too, though random values may never show it
+    reading = {}
+    added_names = set(added)
+    for net in new.driver:
+        if net in reading:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reading:
+                stack.pop()
+                continue
+            driver = new.driver.get(current)
+            if driver is None or driver[0] == "port":
+                reading[current] = False
+            elif new.sequential(driver[0]):
+                reading[current] = driver[0] in added_names
+            else:
+                inputs = [n for p, n in new.pins[driver[0]].items() if p not in outputs[new.masters[driver[0]]]]
+                waiting = [n for n in inputs if n not in reading]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                reading[current] = any(reading[n] for n in inputs)
+            stack.pop()
+    for name in sorted(new.masters):
+        if not new.sequential(name) or name not in base.masters:
+            continue
+        for pin, net in new.pins[name].items():
+            if pin in outputs[new.masters[name]] or not reading.get(net):
+                continue
+            if pin not in changed.setdefault(name, []):
+                changed[name].append(pin)
+    changed = {name: pins for name, pins in changed.items() if pins}
     removed = [name for name in base.masters if base.sequential(name) and name not in new.masters]
     if removed:
         fail(f"{len(removed)} registers of the base are gone, such as {removed[0]}; this script only adds and changes")
@@ -320,8 +478,11 @@ def main():
             stack.pop()
         return reads_memo[net]
 
-    def same_logic(new_net, base_value):
-        return not reads_added(new_net) and new_signature[new_net] == base_value
+    # Equal random values only nominate a pair of nets: z3 decides
+    def same_logic(new_net, base_net):
+        if reads_added(new_net) or base_net is None or new_signature[new_net] != base_signature.get(base_net):
+            return False
+        return prover.equal(prover.define(new, "N", new_net), prover.define(base, "B", base_net))
 
     new_cells = {}
     new_nets = []
@@ -339,11 +500,12 @@ def main():
         if net in built:
             return built[net]
         value = new_signature[net]
-        for candidate in by_signature.get(value, []) if arguments.reuse and not reads_added(net) else []:
+        for candidate in (by_signature.get(value, []) if arguments.reuse and not reads_added(net) else [])[:12]:
             if candidate in avoid:
                 continue
-            built[net] = candidate
-            return candidate
+            if prover.equal(prover.define(new, "N", net), prover.define(layout, "L", candidate)):
+                built[net] = candidate
+                return candidate
         driver = new.driver.get(net)
         if driver is None:
             fail(f"net {net} of the new netlist has no driver")
@@ -378,7 +540,7 @@ def main():
         if not arguments.reuse:
             rewires.append((load[0], load[1], build(new_net)))
             return
-        if base_net not in avoid and same_logic(new_net, base_signature.get(base_net)):
+        if base_net not in avoid and same_logic(new_net, base_net):
             return
         new_driver = new.driver.get(new_net)
         base_driver = base.driver.get(base_net)
@@ -395,7 +557,7 @@ def main():
                     and base_type(layout_master) == base_type(base.masters[base_gate])
                     and not BUFFER.match(new.masters[new_gate])
                     and base_net not in avoid
-                    and all(not same_logic(new_inputs[p], base_signature.get(base_inputs[p]))
+                    and all(not same_logic(new_inputs[p], base_inputs[p])
                             or layout_carries(layout.pins[base_gate].get(p), base_inputs[p]) for p in base_inputs)):
                 kept_gates.append(base_gate)
                 for p in sorted(base_inputs):
@@ -536,6 +698,46 @@ def main():
                 continue
             if values.get(layout_net, layout_signature[layout_net]) != new_signature[new.pins[name][pin]]:
                 return False
+        holds_in_layout.endpoints = endpoints
+        holds_in_layout.order = order
+        return True
+
+    # The same with z3: each register, clock gate and port that the net reaches, with the new net in its place
+    trials = [0]
+
+    def joined(old, value, glue):
+        if glue == "or":
+            return old | value
+        if glue == "and":
+            return old & value
+        return value
+
+    def proven_in_layout(net, candidate, glue=None):
+        value = joined(layout_signature[net], new_signature[candidate], glue)
+        if not holds_in_layout(net, value):
+            return False
+        trials[0] += 1
+        prefix = f"T{trials[0]}"
+        term = prover.define(new, "N", candidate)
+        if glue:
+            term = f"({glue} {prover.define(layout, 'L', net)} {term})"
+        replaced = {net: term}
+        for name, pin in holds_in_layout.endpoints:
+            if name == "port":
+                substituted = prover.define(layout, prefix, pin, replaced)
+                if not prover.equal(substituted, prover.define(new, "N", pin)):
+                    return False
+                continue
+            if pin in ("CLK", "SE", "SI"):
+                continue
+            layout_net = layout.pins[name][pin]
+            substituted = prover.define(layout, prefix, layout_net, replaced)
+            if name in new.pins and pin in new.pins[name]:
+                reference = prover.define(new, "N", new.pins[name][pin])
+            else:
+                reference = prover.define(layout, "L", layout_net)
+            if not prover.equal(substituted, reference):
+                return False
         return True
 
     substitutions = []
@@ -602,27 +804,86 @@ def main():
     shared_new.sort(key=lambda net: (new_cells_for(net, set()), net))
     print(f"eco cone: trying {len(shared_base)} shared base nets against {len(shared_new)} shared new nets")
     best = None
-    for net in shared_base if arguments.shared_cut else []:
-        if best is not None:
+    # Which changed registers each net reaches, in the base and in the new netlist
+    def reached_registers(netlist, pins):
+        reach = defaultdict(set)
+        for index, (name, pin) in enumerate(pins):
+            stack = [netlist.pins[name][pin]]
+            while stack:
+                net = stack.pop()
+                if index in reach[net]:
+                    continue
+                reach[net].add(index)
+                inputs = combinational_inputs(netlist, net)
+                if inputs:
+                    stack.extend(inputs.values())
+        return reach
+
+    base_reach = reached_registers(base, data_pins)
+    new_reach = reached_registers(new, data_pins)
+    shared_new_all = [net for net in new_reach if len(new_reach[net]) >= 2 and new_signature[net] not in constant
+                      and combinational_inputs(new, net) is not None]
+
+    # Cover the changed registers greedily: a net that several of them read, nearest the registers first, replaced
+    # by a new net, alone or joined to the old net by an OR gate. Synthesis may copy a net, so the new net need not
+    # reach the same registers; random values choose it and z3 proves it.
+    unsettled = set(range(len(data_pins)))
+    choices = sorted((net for net in base_reach if len(base_reach[net]) >= 2
+                      and combinational_inputs(base, net) is not None and layout_carries(net, net)),
+                     key=lambda net: (base_level.get(net, 0), -len(base_reach[net]), net))
+    fresh = sorted((net for net in shared_new_all if new_signature[net] not in present_base),
+                   key=lambda net: (new_cells_for(net, set()), net))
+    print(f"eco cone: {len(choices)} shared base nets whose logic is gone, {len(fresh)} new shared nets")
+    covers = []
+    for net in choices if arguments.shared_cut else []:
+        if not unsettled:
             break
+        group = base_reach[net] & unsettled
+        if len(group) < 2:
+            continue
         order = [current for current in fanout_order(net) if current in base_cone]
-        for candidate in shared_new:
-            candidate_reads = reads(new, candidate, new_reads)
-            if not (reads(base, net, base_reads) <= candidate_reads and added_read <= candidate_reads):
-                continue
-            values = {net: new_signature[candidate]}
-            for current in order:
-                gate, pin = base.driver[current]
-                inputs = {p: n for p, n in base.pins[gate].items() if p not in outputs[base.masters[gate]]}
-                value = {p: values.get(n, base_signature[n]) for p, n in inputs.items()}
-                values[current] = eval(simulation.functions[base.masters[gate]][pin], {}, {"value": value}) & simulation.mask
-            if all(values.get(base.pins[name][pin]) == new_signature[new.pins[name][pin]] for name, pin in data_pins) \
-                    and holds_in_layout(net, new_signature[candidate]):
-                best = (new_cells_for(candidate, set()), net, candidate)
+        group_pins = [data_pins[index] for index in sorted(group)]
+        first_name, first_pin = group_pins[0]
+        first_cone, _ = cone(base, base_signature, [base.pins[first_name][first_pin]], set())
+        first_order = [current for current in order if current in first_cone]
+        found = None
+        for candidate in fresh:
+            for glue in ("or", "and", None):
+                # one register first, then all of them
+                values = {net: joined(base_signature[net], new_signature[candidate], glue)}
+                for current in first_order:
+                    gate, pin = base.driver[current]
+                    inputs = {p: n for p, n in base.pins[gate].items() if p not in outputs[base.masters[gate]]}
+                    value = {p: values.get(n, base_signature[n]) for p, n in inputs.items()}
+                    values[current] = eval(simulation.functions[base.masters[gate]][pin], {}, {"value": value}) & simulation.mask
+                if values.get(base.pins[first_name][first_pin], base_signature[base.pins[first_name][first_pin]]) != \
+                        new_signature[new.pins[first_name][first_pin]]:
+                    continue
+                values = {net: joined(base_signature[net], new_signature[candidate], glue)}
+                for current in order:
+                    gate, pin = base.driver[current]
+                    inputs = {p: n for p, n in base.pins[gate].items() if p not in outputs[base.masters[gate]]}
+                    value = {p: values.get(n, base_signature[n]) for p, n in inputs.items()}
+                    values[current] = eval(simulation.functions[base.masters[gate]][pin], {}, {"value": value}) & simulation.mask
+                if all(values.get(base.pins[name][pin]) == new_signature[new.pins[name][pin]] for name, pin in group_pins) \
+                        and proven_in_layout(net, candidate, glue):
+                    found = (candidate, glue)
+                    break
+            if found:
                 break
-    if best is not None:
-        substitutions.append((best[1], best[2]))
-        settled.update(data_pins)
+        if found:
+            # only the registers that the net reaches in the layout are settled: the layout may feed others of the
+            # group through a copy of the net
+            reached_names = {name for name, _ in holds_in_layout.endpoints}
+            done = {index for index in group if data_pins[index][0] in reached_names}
+            covers.append((net, found[0], found[1]))
+            unsettled -= done
+            settled.update(data_pins[index] for index in done)
+    print(f"eco cone: {len(covers)} shared nets replaced, settling {len(data_pins) - len(unsettled)} of {len(data_pins)} "
+          f"register inputs")
+    glued = [(net, candidate, glue) for net, candidate, glue in covers if glue]
+    substitutions.extend((net, candidate) for net, candidate, glue in covers if not glue)
+    if not unsettled:
         gone = []
     for net in sorted(gone) if arguments.substitute else []:
         if net in avoid or not layout_carries(net, net):
@@ -637,10 +898,11 @@ def main():
                 value = {p: values.get(n, base_signature[n]) for p, n in inputs.items()}
                 values[current] = eval(simulation.functions[base.masters[gate]][pin], {}, {"value": value}) & simulation.mask
             if all(values.get(base.pins[name][pin]) == new_signature[new.pins[name][pin]] for name, pin in reached) \
-                    and holds_in_layout(net, new_signature[candidate]):
+                    and proven_in_layout(net, candidate):
                 substitutions.append((net, candidate))
                 settled.update(reached)
                 break
+    print(f"eco cone: {prover.checks} proofs so far")
     print(f"eco cone: {len(gone)} base nets lost their logic, {len(substitutions)} replaced by one new net each, "
           f"settling {len(settled)} of {len(data_pins)} register inputs")
 
@@ -648,6 +910,14 @@ def main():
     moves = []
     for net, candidate in substitutions:
         moves.append((net, build(candidate)))
+    glue_cells = []
+    for net, candidate, glue in glued:
+        cell = f"{arguments.prefix}glue_{len(glue_cells)}"
+        output = f"{cell}_Y"
+        new_nets.append(output)
+        new_cells[cell] = arguments.or_cell if glue == "or" else arguments.and_cell
+        glue_cells.append((cell, net, build(candidate), output))
+        moves.append((net, output))
     for name, pin in data_pins:
         if (name, pin) not in settled:
             mend(new.pins[name][pin], base.pins[name].get(pin), (name, pin))
@@ -679,6 +949,10 @@ def main():
             edits.write(f"rewire {cell} {pin} {net}\n")
         for net, replacement in moves:
             edits.write(f"move {net} {replacement}\n")
+        for cell, net, term, output in glue_cells:
+            edits.write(f"connect {cell} A {net}\n")
+            edits.write(f"connect {cell} B {term}\n")
+            edits.write(f"connect {cell} Y {output}\n")
 
     with open(arguments.report, "w") as report:
         report.write(f"changed registers: {len(changed)}\n")
@@ -698,13 +972,14 @@ def main():
         for master in new_cells.values():
             types[base_type(master)] += 1
         report.write("  " + ", ".join(f"{t} {c}" for t, c in sorted(types.items())) + "\n")
-        report.write(f"nets replaced: {len(moves)}\n")
+        report.write(f"nets replaced: {len(moves)}, {len(glue_cells)} of them through a gate that joins the old net\n")
         for net, replacement in moves:
             report.write(f"  {net} -> {replacement}\n")
         report.write(f"kept gates rewired: {len(kept_gates)}\n")
         report.write(f"pins rewired: {len(rewires)}\n")
         report.write(f"new nets: {len(new_nets)}\n")
     print(open(arguments.report).read(), end="")
+    print(f"eco cone: {prover.checks} proofs of equal logic by z3")
     print(f"eco cone: edits in {arguments.edits}")
 
 
