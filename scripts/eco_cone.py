@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """ECO cone: the edits that turn a routed netlist into the logic of a resynthesized RTL copy.
 
-Synthesis restructures logic far from a change, so nets of the two synthesized netlists are compared by value:
-both are simulated on the same random values of every register, macro output and port, and nets with equal
-values are taken to carry the same logic. A register whose input value differs from the base's is a changed
-register; a register that the base lacks is a new one. Each changed register's input is mended with the fewest
-new cells: a gate that only that input reads is kept and rewired, and new logic is copied from the new netlist
-until it meets a net whose value a net of the layout already has. The edits are written for the layout stage to
-apply, and the equivalence proofs then decide what the random values only suggest.
+Synthesis restructures logic far from a change, so nets of the two synthesized netlists and the routed one are
+compared by logic, not by name. All three are simulated on the same random values of every register, macro output
+and port, which nominates pairs of nets that may be equal, and z3 decides each pair. A register whose input differs,
+or reads a new register, is a changed register. The script first replaces shared nets near the changed registers by
+new ones, alone or joined to the old net by one gate, and checks in the routed netlist that every register, clock
+gate and port that such a net reaches gets the new logic. New logic is copied from the new netlist until it meets a
+net of the routed netlist proven equal. The edits are written for the layout stage to apply, and the equivalence
+proof of the result has the last word.
 """
 
 import argparse
@@ -623,25 +624,6 @@ def main():
                         stack.append((n, False))
         return list(reversed(order))[1:]
 
-    # First try one net that every changed register reads in both netlists, such as a shared write value: put
-    # the new netlist's net in its place, and the new logic joins where the old logic ends
-    def reaches_all(netlist, pins):
-        targets = {netlist.pins[name][pin] for name, pin in pins}
-        count = defaultdict(int)
-        for target in targets:
-            seen = set()
-            stack = [target]
-            while stack:
-                net = stack.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                count[net] += 1
-                inputs = combinational_inputs(netlist, net)
-                if inputs:
-                    stack.extend(inputs.values())
-        return sorted(net for net, value in count.items() if value == len(targets))
-
     layout_values = set(layout_signature.values())
 
     def new_cells_for(net, seen):
@@ -796,14 +778,6 @@ def main():
         frozenset(("register", name) for name in added)
 
     base_level = levels(base, data_pins)
-    shared_base = sorted((net for net in reaches_all(base, data_pins) if layout_carries(net, net)),
-                         key=lambda net: (base_level[net], net))
-    shared_new = [net for net in reaches_all(new, data_pins)
-                  if new_signature[net] not in present_base and new_signature[net] not in constant
-                  and combinational_inputs(new, net) is not None]
-    shared_new.sort(key=lambda net: (new_cells_for(net, set()), net))
-    print(f"eco cone: trying {len(shared_base)} shared base nets against {len(shared_new)} shared new nets")
-    best = None
     # Which changed registers each net reaches, in the base and in the new netlist
     def reached_registers(netlist, pins):
         reach = defaultdict(set)
@@ -833,7 +807,7 @@ def main():
                      key=lambda net: (base_level.get(net, 0), -len(base_reach[net]), net))
     fresh = sorted((net for net in shared_new_all if new_signature[net] not in present_base),
                    key=lambda net: (new_cells_for(net, set()), net))
-    print(f"eco cone: {len(choices)} shared base nets whose logic is gone, {len(fresh)} new shared nets")
+    print(f"eco cone: {len(choices)} shared base nets to replace, {len(fresh)} new shared nets to try")
     covers = []
     for net in choices if arguments.shared_cut else []:
         if not unsettled:
