@@ -158,6 +158,11 @@ Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. ``scan_in[j]`` and 
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``tb_clk`` at up to 200 MHz. A chain of n flops takes n cycles to load or unload. The scan flops are ASAP7 ``SDFH`` cells, which pass data on from their inverting output, so a bit is inverted at each flop along a chain: a bit that enters a chain of n flops leaves it inverted when n is odd. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the logic directly, and every clock gate is open while ``scan_en`` is 1. ``make scan-shift`` shifts a pattern through every chain of the routed netlist in simulation.
 
+ECO 1
+-----
+
+ECO 1 changes one firmware rule and nothing at the pins: the ports, pin places, clock figures, port budgets, supply hookup, reserved tracks and hand-off views stay those of release 1.0. With it, a client that has been written to generate stays handled until the next core reset, so a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. Until the ECO is released, firmware for the block must keep the 1.0 rule that Interface of the FlexE client test engine states under Mode changes. The ECO is not released: its layout is not yet routed at positive slack or proven equal to its RTL (``runs/fte_eco1.rst``).
+
 Estimates
 ---------
 

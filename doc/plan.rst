@@ -470,17 +470,17 @@ Registers                                                       Count   Change
 ``u_lookup.g_calendar[*].g_entry[*].g_slot.entry_handled``      120     next state: the copies of that bit in both calendars
 =============================================================== ======= =============================================================
 
-Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. The logic between those registers and the client number of the write is shared: one 64-to-1 selection of ``entry_generated`` and the write's decision, about 60 cells, plus one gate a new register for its next state. The new registers take 64 scan flops, stitched into the core chains next to a register of their own entry.
+Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. From the patch alone the new logic is one 64-to-1 selection of ``entry_generated`` by the write's client number and one gate a new register, about 250 cells. The patched synthesis builds the write's selections in other gates than the routed 1.0 netlist, and only nets proven equal are taken from the layout, so the cone that ``scripts/eco_cone.py`` finds is 479 logic cells and two gates that join the new term to old nets. The new registers take 64 scan flops, stitched into the core chains next to a register of their own entry.
 
 ECO targets
 ~~~~~~~~~~~
 
-The targets follow from the cone. The new logic is 64 flops and at most about 250 cells of the patched synthesis. The ECO's repair may buffer and resize each new cell, so no more than three more cells are allowed for each, and at most 1,000 cells are added in all. The old logic that only the changed registers read is a few gates ahead of their inputs, so at most 50 cells are removed. No start cell may move, since every start cell is locked while the new cells are placed. Every net with a new or moved pin is routed again, about two for each added cell, and the router may move a neighbour, so at most 4,000 nets are rerouted. The layout keeps its ports, pins, pin order, outline, clock tree (apart from the 64 new sinks) and the place of every start cell, and the ECO stage fails like the base flow on a router violation, negative slack in any scene, an unconstrained endpoint or an unrouted net.
+The targets follow from the cone. The ECO's repair may buffer and resize each new cell, so no more than two more cells are allowed for each of the 64 flops and 481 logic cells, and at most 1,700 cells are added in all. The old logic that only the changed registers read is a few gates ahead of their inputs, so at most 50 cells are removed. No start cell may move, since every start cell is locked while the new cells are placed. Every net with a new or moved pin is routed again, about two for each added cell, and the router may move a neighbour, so at most 4,000 nets are rerouted. The layout keeps its ports, pins, pin order, outline, clock tree (apart from the 64 new sinks) and the place of every start cell, and the ECO stage fails like the base flow on a router violation, negative slack in any scene, an unconstrained endpoint or an unrouted net.
 
 =================== ====== =================================================================
 Figure              Bound  Reason
 =================== ====== =================================================================
-``cells_added``     1,000  64 flops and about 250 cone cells, with up to three repair cells each
+``cells_added``     1,700  64 flops and 481 cone cells, with up to two repair cells each
 ``cells_removed``   50     old gates that only the changed registers read
 ``cells_moved``     0      every start cell is locked
 ``nets_rerouted``   4,000  about two nets for each added cell, and the router's neighbours

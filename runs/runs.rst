@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/``. Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
+Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/`` (``build/fte_eco1/flow/`` for the ECO). Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,36 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - 51,850 logic, 61,863 placed
      - 9,713 cells
+   * - 10
+     - ECO 1: routed 1.0 layout with the cone chosen by random values alone, to GDS
+     - f041260
+     - -73.5
+     - not kept
+     - +8.0 (FF)
+     - n/a
+     - 0 router
+     - 52,149 patched synthesis, 364 new logic cells
+     - not run
+   * - 11
+     - ECO 1: cone decided by z3, two shared nets joined through a gate, routed
+     - working files between f041260 and f778f69
+     - -83.0
+     - not kept
+     - +8.0 (FF)
+     - n/a
+     - 0 router
+     - 479 new logic cells, 1,108 cells added
+     - not run
+   * - 12
+     - ECO 1: the committed cone, registers settled where the layout net reaches; stops in detailed routing
+     - f778f69
+     - -132.5 (global route)
+     - -21,880.7
+     - +23.3 (SS)
+     - 1,652
+     - router violations left
+     - 479 new logic cells
+     - not run
 
 Records of the runs that decided something:
 
@@ -120,4 +150,5 @@ Records of the runs that decided something:
 - ``handoff_views.rst``: the hand-off views and their checks against the block.
 - ``mutant_survivors.rst``: the three surviving mutants of run 7 and what became of each.
 - ``release_1_0.rst``: the release run (run 9) from a clean checkout, with its verdict lines and figures, and ``rules_report_release.txt``, the rules report of its layout.
+- ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 12): the specification change, the new test and its failure on 1.0, the cone, every attempt and why none is closed.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.

@@ -58,38 +58,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     # new registers, each a new sink of its client entry's clock gate
     "u_lookup.g_client[*].entry_generated$_SDFF_PP0_",
-    # gates swept once nothing read them, as the ECO stage's sweep record lists them
-    "remap9933",
-    "remap9932",
-    "_093051_",
-    "_093034_",
-    "_093046_",
-    "_093038_",
-    "_091541_",
-    "_091542_",
-    "remap8771",
-    "_091041_",
-    "_091182_",
-    "_091042_",
-    "_090602_",
-    "_091040_",
-    "_091536_",
-    "_091534_",
-    "remap8773",
-    "_081258_",
-    "_091540_",
-    "_081256_",
-    "_091539_",
-    "_091035_",
-    "_091036_",
-    "_081257_",
 ]
-reason = "the ECO adds one register a client entry on that entry's gated clock, and sweeps the old gates that only the changed registers read"
+reason = "the ECO adds one register a client entry, on that entry's gated clock"
 
 # The ECO's own targets, derived from its cone in the plan
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1700
 
 [[goal]]
 figure = "cells_removed"

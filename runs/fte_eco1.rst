@@ -1,0 +1,135 @@
+Functional ECO 1 on the release 1.0 layout
+==========================================
+
+ECO 1 keeps a client handled once it has been written to generate, so that a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. The RTL change is ``eco/fte_eco1_rtl.patch``, the bench change ``eco/fte_eco1_tb.patch`` and the design description's ``eco/fte_eco1_design.patch``. ``make eco-sources`` applies them to copies under ``build/fte_eco1``. The ECO is not closed: its layout is neither routed clean at positive slack nor proven equal to the patched RTL, and release 1.1 was not made.
+
+Specification and test
+----------------------
+
+Interface of the FlexE client test engine states the new rule under Client table and Mode changes, with a table of the handled bit and the pending exit after each order of writes, and keeps the 1.0 rule as a note. The reference model follows it. The bench's new test, ``exit_through_check``, was written from the specification: clients 50 to 54 are written out of generate and then through check to pass, pass then check, or back to generate, while their last frame or the incoming frame is still open, and the east edge is walked block by block for each of them, while clients 55 to 59 show that a client never written to generate is still cleared by check then pass and that other clients are unaffected. The command allows twelve bench runs, so the test runs in the ``mode_change`` run's simulation after a core reset of the specification's minimum length (``+test=mode_change +then=exit_through_check``), and it can also be run alone.
+
+On the 1.0 RTL the test fails, alone and as the second part of the run (238 mismatches each). The first lines, from the run alone::
+
+    MISMATCH client 50 reads mode 0 handled 0 after a write of mode 0 in cycle 339, expected handled 1
+    client 50: generated frame started in cycle 290 cut at data block 18 of 40 (cycle 342): 15348ff9914c3449e
+    client 51: 1764413802ab08c4c presented in cycle 832 while its exit is pending, expected an idle block
+
+On the patched copy ``signoff run signoff/fte_eco1.toml --only lock,design,bench,coverage,mutants`` passed: the design check with twelve runs, all twelve runs (bench 16 of 16 items), 371.2 Gb/s and 11 cycles as on 1.0, coverage 3 of 3 items and mutants 2 of 2 items, with the same two survivors as 1.0 (19 and 31, see ``mutant_survivors.rst``). The ``tables`` run also fails on 1.0 under the new model, since it reads back handled bits that the new rule keeps set.
+
+Cone
+----
+
+Synthesis of the patched copy gives 52,149 cells against 52,127 for 1.0, and restructures logic far from the change. ``scripts/eco_cone.py`` therefore compares nets by logic: random values over the registers, macros and ports of the three netlists (1.0 synthesis, patched synthesis, routed 1.0) nominate pairs of equal nets, and z3 decides each pair. Its last report::
+
+    eco cone: 184 changed registers, 64 new registers
+    eco cone: 2 shared nets replaced, settling 184 of 184 register inputs
+    new logic cells: 479
+    nets replaced: 2, 2 of them through a gate that joins the old net
+      _053512_ -> eco1_glue_0_Y
+      _052410_ -> eco1_glue_1_Y
+    eco cone: 1460 proofs of equal logic by z3
+
+The changed registers are the 64 handled bits of the client table and their 120 copies in the calendars, and the 64 new ``entry_generated`` registers, as the plan states. The new logic is larger than the plan's estimate of about 250 cells, because the patched synthesis builds the write's client selection in other gates than the routed 1.0 netlist has, and only nets proven equal are taken from the layout.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` reads the routed 1.0 database, takes out the fill, applies the edits, sweeps dead gates, places the new cells at the middle of the cells they connect to and legalizes them with every start cell locked, repairs the new logic on the placement and again on the global routes with every start cell held, routes the touched nets and writes the routed database. The final stage of the base flow then fills the rows and writes the DEF, netlist and parasitics.
+
+The attempts, in order, all at the slow corner in func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 14 12
+
+   * - Attempt
+     - New logic cells
+     - Placement (ps)
+     - Global route (ps)
+     - Routed (ps)
+     - Equivalence
+   * - first patch, random values, one net replaced, no repair
+     - 325
+     - -200
+     - -285
+     - -240
+     - not run
+   * - the same with repair of the new cells
+     - 325
+     - -8.9
+     - -29.1
+     - not routed
+     - not run
+   * - new term last, random values, one net replaced
+     - 200
+     - -1.9
+     - -20.1
+     - -13.3
+     - not run
+   * - the same, repair on the global routes and start cells in place
+     - 200
+     - -1.9
+     - +2.8
+     - +2.2
+     - NOT-EQUIVALENT
+   * - rarely true nets not reused
+     - 417
+     - n/a
+     - n/a
+     - -94.3
+     - NOT-EQUIVALENT
+   * - no net replaced, every input mended
+     - 651
+     - n/a
+     - n/a
+     - -63.3
+     - NOT-EQUIVALENT
+   * - logic that reads a new register never reused (f041260)
+     - 364
+     - n/a
+     - n/a
+     - -73.5
+     - NOT-EQUIVALENT
+   * - whole cones copied, nothing reused
+     - 1,247
+     - -66.9
+     - -131.1
+     - 7,514 router violations
+     - not run
+   * - z3 decides, one shared net replaced
+     - 497
+     - n/a
+     - -93.2
+     - 2,447 router violations
+     - not run
+   * - z3 decides, shared nets joined through a gate
+     - 479
+     - -48.0
+     - -75.5
+     - -83.0
+     - NOT-EQUIVALENT (13 registers)
+   * - the same, settled only where the layout net reaches (last)
+     - 479
+     - -88.1
+     - -132.5
+     - router violations
+     - not run
+
+Random values proved a poor judge here: the new term is true only on a client write of mode 0, to a handled client in check mode that has been written to generate, and a random value almost never spells such a command, so nets that differ only there looked equal, and the proof found them. With z3 deciding each pair the logic copied is right, but the routed 1.0 layout feeds some calendar registers through copies of the replaced net, and the last attempt settles only the registers that the layout net reaches, which moves the replacement to an earlier net and adds more logic than the west strip can take.
+
+Timing misses on one path, from the write's client number through the 64-to-1 selections into the calendar registers, whose gated clocks arrive about 50 ps before the launching register's. The 1.0 layout met this path with about 20 ps to spare, and each attempt adds gates after the selections. The repair may only change new cells, and the start cells only in place, so it can't take back the gates that the copy adds. The last stage log of the committed scripts::
+
+    ECO placement after repair
+    timing slow       setup   -88.1 ps (total  -13558.9), hold    22.6 ps (total       0.0)
+    [INFO GRT-0752] Incremental routing of 1476 nets left an overflow of 1652.
+    ECO global route before repair
+    timing slow       setup  -132.5 ps (total  -21880.7), hold    23.3 ps (total       0.0)
+
+Hold stays positive at every corner in both modes in every attempt that routed (+22.0 ps at SS and +8.0 ps at FF, against +7.8 ps for 1.0 at sign-off).
+
+The 1.0 design stays as it was: a clean rebuild from commit f041260 in a fresh checkout gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
+
+What was not run
+----------------
+
+No ECO layout reached the sign-off command, so the frozen figures, drop, DRC, LVS, the views and the project's checks on an ECO layout were not run on a routed ECO, and release 1.1 was not made. A frozen check on the first routed attempt, from the release's DEF, gave 833 cells added, 24 removed, none moved or resized and 1,932 nets rerouted, and failed only on the swept cells not yet listed, but that layout is not equivalent. The change had no design review of its own.
