@@ -812,8 +812,8 @@ def main():
     for net in choices if arguments.shared_cut else []:
         if not unsettled:
             break
-        group = base_reach[net] & unsettled
-        if len(group) < 2:
+        group = base_reach[net]
+        if not group <= unsettled:
             continue
         order = [current for current in fanout_order(net) if current in base_cone]
         group_pins = [data_pins[index] for index in sorted(group)]
@@ -846,13 +846,23 @@ def main():
             if found:
                 break
         if found:
-            # only the registers that the net reaches in the layout are settled: the layout may feed others of the
-            # group through a copy of the net
-            reached_names = {name for name, _ in holds_in_layout.endpoints}
-            done = {index for index in group if data_pins[index][0] in reached_names}
-            covers.append((net, found[0], found[1]))
-            unsettled -= done
-            settled.update(data_pins[index] for index in done)
+            # Only the registers that the net reaches in the layout are settled. The layout may feed others of the
+            # group through copies of the net, which take the same replacement.
+            copies = [net] + [other for other in by_signature.get(layout_signature[net], []) if other != net]
+            for copy in copies:
+                if copy != net and not proven_in_layout(copy, found[0], found[1]):
+                    continue
+                if copy != net:
+                    holds_in_layout(copy, joined(layout_signature[copy], new_signature[found[0]], found[1]))
+                else:
+                    holds_in_layout(net, joined(layout_signature[net], new_signature[found[0]], found[1]))
+                reached_names = {name for name, _ in holds_in_layout.endpoints}
+                done = {index for index in unsettled if data_pins[index][0] in reached_names}
+                if not done:
+                    continue
+                covers.append((copy, found[0], found[1]))
+                unsettled -= done
+                settled.update(data_pins[index] for index in done)
     print(f"eco cone: {len(covers)} shared nets replaced, settling {len(data_pins) - len(unsettled)} of {len(data_pins)} "
           f"register inputs")
     glued = [(net, candidate, glue) for net, candidate, glue in covers if glue]
