@@ -108,26 +108,33 @@ The attempts, in order, all at the slow corner in func mode:
      - -75.5
      - -83.0
      - NOT-EQUIVALENT (13 registers)
-   * - the same, settled only where the layout net reaches (last)
+   * - the same, settled only where the layout net reaches
      - 479
      - -88.1
      - -132.5
      - router violations
      - not run
+   * - the same, with the layout's copies of the replaced net (committed)
+     - 480
+     - -84.6
+     - -127.0
+     - 229 router violations, 154 after two more calls
+     - not run
 
-Random values proved a poor judge here: the new term is true only on a client write of mode 0, to a handled client in check mode that has been written to generate, and a random value almost never spells such a command, so nets that differ only there looked equal, and the proof found them. With z3 deciding each pair the logic copied is right, but the routed 1.0 layout feeds some calendar registers through copies of the replaced net, and the last attempt settles only the registers that the layout net reaches, which moves the replacement to an earlier net and adds more logic than the west strip can take.
+Random values proved a poor judge here: the new term is true only on a client write of mode 0, to a handled client in check mode that has been written to generate, and a random value almost never spells such a command, so nets that differ only there looked equal, and the proof found them. With z3 deciding each pair the logic copied is right, but the routed 1.0 layout feeds 13 calendar registers through a copy of the replaced net (``net8998``), which the layout's repair made. The committed script therefore settles only the registers that a layout net reaches, and gives the copies of a replaced net the same replacement. Its cone is 480 cells and three joining gates, but in that placement the new cells and the repair's buffers crowd the lookup's west strip: global routing leaves an overflow of 2,309 on 1,654 nets (1,175 after its passes), and detailed routing stops with 229 violations after 42 rounds (154 after two more calls, tried once and not kept in the stage), so no routed netlist of this cone reached the proof.
 
 Timing misses on one path, from the write's client number through the 64-to-1 selections into the calendar registers, whose gated clocks arrive about 50 ps before the launching register's. The 1.0 layout met this path with about 20 ps to spare, and each attempt adds gates after the selections. The repair may only change new cells, and the start cells only in place, so it can't take back the gates that the copy adds. The last stage log of the committed scripts::
 
     ECO placement after repair
-    timing slow       setup   -88.1 ps (total  -13558.9), hold    22.6 ps (total       0.0)
-    [INFO GRT-0752] Incremental routing of 1476 nets left an overflow of 1652.
-    ECO global route before repair
-    timing slow       setup  -132.5 ps (total  -21880.7), hold    23.3 ps (total       0.0)
+    timing slow       setup   -84.6 ps (total  -11779.8), hold    22.6 ps (total       0.0)
+    [INFO GRT-0752] Incremental routing of 1654 nets left an overflow of 2309.
+    ECO global route after repair
+    timing slow       setup  -127.0 ps (total  -22863.6), hold    23.3 ps (total       0.0)
+    [WARNING DRT-9910] 229 violations are left after 42 rounds; this call does not close the route.
 
 Hold stays positive at every corner in both modes in every attempt that routed (+22.0 ps at SS and +8.0 ps at FF, against +7.8 ps for 1.0 at sign-off).
 
-The 1.0 design stays as it was: a clean rebuild from commit f041260 in a fresh checkout gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
+The 1.0 design stays as it was: clean rebuilds from commits f041260 and f778f69 in fresh checkouts gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
 
 What was not run
 ----------------

@@ -128,14 +128,14 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 479 new logic cells, 1,108 cells added
      - not run
    * - 12
-     - ECO 1: the committed cone, registers settled where the layout net reaches; stops in detailed routing
-     - f778f69
-     - -132.5 (global route)
-     - -21,880.7
+     - ECO 1: the committed cone, with the layout's copies of a replaced net; stops in detailed routing
+     - 13b7a9e
+     - -127.0 (global route)
+     - -22,863.6
      - +23.3 (SS)
-     - 1,652
-     - router violations left
-     - 479 new logic cells
+     - 2,309 (1,175 after its passes)
+     - 229 router violations
+     - 480 new logic cells
      - not run
 
 Records of the runs that decided something:
