@@ -134,7 +134,7 @@ Timing misses on one path, from the write's client number through the 64-to-1 se
 
 Hold stays positive at every corner in both modes in every attempt that routed (+22.0 ps at SS and +8.0 ps at FF, against +7.8 ps for 1.0 at sign-off).
 
-The 1.0 design stays as it was: clean rebuilds from commits f041260 and f778f69 in fresh checkouts gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
+The 1.0 design stays as it was: clean rebuilds from commits f041260, f778f69 and a39482c in fresh checkouts gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
 
 What was not run
 ----------------
