@@ -293,10 +293,13 @@ detailed_placement
 check_placement
 lock_start_cells 0
 
+# Repair of the new logic is left out for now: its buffers crowd the lookup's west strip until detailed routing
+# can't close, while the cone without them routes clean
+set repair_new_cells 0
 estimate_parasitics -placement
 puts "ECO placement before repair"
 puts [report_timing_figures {slow fast shift_slow shift_fast}]
-repair_new_logic placement
+if {$repair_new_cells} { repair_new_logic placement }
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -348,10 +351,12 @@ puts "ECO global route before repair"
 puts [report_timing_figures {slow fast shift_slow shift_fast}]
 
 # Repair again on the global routes, then route the changed nets again
-global_route -start_incremental
-repair_new_logic "global route"
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {$repair_new_cells} {
+    global_route -start_incremental
+    repair_new_logic "global route"
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 
 # Every net whose pins differ from the start loses its old wires
 set rerouted 0
