@@ -199,6 +199,7 @@ ci-flow: place
 	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	$(MAKE) formal
+	$(MAKE) eco-equivalence
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
