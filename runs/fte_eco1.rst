@@ -1,7 +1,7 @@
 Functional ECO 1 on the release 1.0 layout
 ==========================================
 
-ECO 1 keeps a client handled once it has been written to generate, so that a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. The RTL change is ``eco/fte_eco1_rtl.patch``, the bench change ``eco/fte_eco1_tb.patch`` and the design description's ``eco/fte_eco1_design.patch``. ``make eco-sources`` applies them to copies under ``build/fte_eco1``. The ECO is not closed: its layout is neither routed clean at positive slack nor proven equal to the patched RTL, and release 1.1 was not made.
+ECO 1 keeps a client handled once it has been written to generate, so that a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. The RTL change is ``eco/fte_eco1_rtl.patch``, the bench change ``eco/fte_eco1_tb.patch`` and the design description's ``eco/fte_eco1_design.patch``. ``make eco-sources`` applies them to copies under ``build/fte_eco1``. The ECO is not closed: its layout routes clean and its netlist is proven equal to the patched RTL, but it misses setup at SS by 313.8 ps, and release 1.1 was not made.
 
 Specification and test
 ----------------------
@@ -114,16 +114,28 @@ The attempts, in order, all at the slow corner in func mode:
      - -132.5
      - router violations
      - not run
-   * - the same, with the layout's copies of the replaced net (committed)
+   * - the same, with the layout's copies of the replaced net
      - 480
      - -84.6
      - -127.0
      - 229 router violations, 154 after two more calls
      - not run
+   * - the same cone with the new cells' repair left out (committed)
+     - 480
+     - -223.8
+     - -285.4
+     - -313.6, 0 router violations, 0 unrouted
+     - EQUIVALENT, both proofs
 
-Random values proved a poor judge here: the new term is true only on a client write of mode 0, to a handled client in check mode that has been written to generate, and a random value almost never spells such a command, so nets that differ only there looked equal, and the proof found them. With z3 deciding each pair the logic copied is right, but the routed 1.0 layout feeds 13 calendar registers through a copy of the replaced net (``net8998``), which the layout's repair made. The committed script therefore settles only the registers that a layout net reaches, and gives the copies of a replaced net the same replacement. Its cone is 480 cells and three joining gates, but in that placement the new cells and the repair's buffers crowd the lookup's west strip: global routing leaves an overflow of 2,309 on 1,654 nets (1,175 after its passes), and detailed routing stops with 229 violations after 42 rounds (154 after two more calls, tried once and not kept in the stage), so no routed netlist of this cone reached the proof.
+Random values proved a poor judge here: the new term is true only on a client write of mode 0, to a handled client in check mode that has been written to generate, and a random value almost never spells such a command, so nets that differ only there looked equal, and the proof found them. With z3 deciding each pair the logic copied is right, but the routed 1.0 layout feeds 13 calendar registers through a copy of the replaced net (``net8998``), which the layout's repair made. The committed script therefore settles only the registers that a layout net reaches, and gives the copies of a replaced net the same replacement. Its cone is 480 cells and three joining gates, but in that placement the new cells and the repair's buffers crowd the lookup's west strip: global routing leaves an overflow of 2,309 on 1,654 nets (1,175 after its passes), and detailed routing stops with 229 violations after 42 rounds (154 after two more calls, tried once and not kept in the stage), so no routed netlist of this cone reached the proof while the stage repaired its new cells. With that repair left out the same cone routes clean, and both proofs pass on its netlist::
 
-Timing misses on one path, from the write's client number through the 64-to-1 selections into the calendar registers, whose gated clocks arrive about 50 ps before the launching register's. The 1.0 layout met this path with about 20 ps to spare, and each attempt adds gates after the selections. The repair may only change new cells, and the start cells only in place, so it can't take back the gates that the copy adds. The last stage log of the committed scripts::
+    equivalence: exit 0 after 13 s      (patched synthesis against the patched RTL)
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... clock_gates: as_enables
+    equivalence: exit 0 after 7 s       (ECO netlist against the patched synthesis)
+
+The committed stage therefore leaves the repair out (``repair_new_cells`` in ``flow/eco.tcl``), and setup misses by 313.8 ps at SS, listed in ``signoff/pending``. Setup can't close until the new logic is smaller or faster than the patched synthesis makes it, or until the calendar registers' clocks may move, which the frozen clock tree forbids.
+
+Timing misses on one path, from the write's client number through the 64-to-1 selections into the calendar registers, whose gated clocks arrive about 50 ps before the launching register's. The 1.0 layout met this path with about 20 ps to spare, and each attempt adds gates after the selections. The repair may only change new cells, and the start cells only in place, so it can't take back the gates that the copy adds. The repaired attempts' logs show the crowding (placement, global route and the router's last line)::
 
     ECO placement after repair
     timing slow       setup   -84.6 ps (total  -11779.8), hold    22.6 ps (total       0.0)
@@ -132,11 +144,37 @@ Timing misses on one path, from the write's client number through the 64-to-1 se
     timing slow       setup  -127.0 ps (total  -22863.6), hold    23.3 ps (total       0.0)
     [WARNING DRT-9910] 229 violations are left after 42 rounds; this call does not close the route.
 
+The committed stage's routing summary::
+
+    route: 0 violations
+    route: 0 unrouted nets
+    eco: 544 cells added, 0 cells swept
+    timing slow       setup  -313.6 ps (total  -63487.0), hold    22.0 ps (total       0.0)
+    timing fast       setup   119.3 ps (total       0.0), hold     8.0 ps (total       0.0)
+
 Hold stays positive at every corner in both modes in every attempt that routed (+22.0 ps at SS and +8.0 ps at FF, against +7.8 ps for 1.0 at sign-off).
 
 The 1.0 design stays as it was: clean rebuilds from commits f041260, f778f69 and a39482c in fresh checkouts gave the release's final DEF byte for byte (sha256 d4bcc1086f67…).
 
+Sign-off of the ECO layout
+--------------------------
+
+``signoff run signoff/fte_eco1.toml -j 8`` on the layout of commit 242f2d2 (run 13) passed lock, design, bench, coverage, gate simulation, equiv, structure, crossings, frozen (7 of 7 items, the 64 new sinks excepted), placement, size, grid, macros, routing, corners, DRC and LVS, and failed these:
+
+::
+
+    FAIL  electrical   1 of 13 items passed
+            fail slew/func/SS: 137 pins over; worst eco1__084103_/B 0.7345 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst rebuffer3460/Y 103.5 fF (at most 92.16)
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 259 of 64555 loaded nets have no or partial parasitics (unrouted or open?): _003573_, ...
+    OPEN  slack        40 of 42 items passed
+            fail setup/func/SS: -0.27954 ns, s2_block[230]$_DFF_P_/QN to u_lookup.g_client[38].entry_handled$_SDFF_PP0_/D
+            fail setup/func/TT: -0.010638 ns
+
+The slew misses are the new cells' nets that the left-out repair would have buffered. The nets without full parasitics are nets whose wires the stage destroyed and the router laid again, and the routing check passes on them, so the cause is not yet known. The project's own checks on the ECO layout: the rules report and the SLVT share pass, the four-state reset passes on the ECO netlist and on the patched RTL, the clock report gives the 1.0 figures within 2 ps (skew 20.3 ps at SS against 18.8, macro lead at least 37.3 ps at FF against 37.9), and the scan shift fails only its balance: all 17 chains shift, but the core chains hold 688 to 736 flops, since each new flop is stitched in ahead of a register of its own entry.
+
 What was not run
 ----------------
 
-No ECO layout reached the sign-off command, so the frozen figures, drop, DRC, LVS, the views and the project's checks on an ECO layout were not run on a routed ECO, and release 1.1 was not made. A frozen check on the first routed attempt, from the release's DEF, gave 833 cells added, 24 removed, none moved or resized and 1,932 nets rerouted, and failed only on the swept cells not yet listed, but that layout is not equivalent. The change had no design review of its own.
+The ECO's views and their checks were not run, and release 1.1 was not made. The change had no design review of its own.
