@@ -122,6 +122,9 @@ while {[gets $edits line] >= 0} {
             set sibling [find_inst $sibling_name]
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { error "eco: no master $master_name" }
+            # Name it as the database names its registers, with the brackets of the RTL's names escaped, so that
+            # the DEF and the parasitics name it alike
+            if {[string first "\\\[" [$sibling getName]] >= 0} { set name [string map {"[" "\\[" "]" "\\]"} $name] }
             set flop [odb::dbInst_create $block $master $name]
             lappend added $name
             if {$output eq "-"} {
