@@ -147,6 +147,16 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router
      - 480 new logic cells, 544 cells added
      - not run
+   * - 14
+     - ECO 1: new registers named as the database names its registers; parasitics, power, drop, slack and frozen checks run again
+     - 4dc96d8
+     - -279.5 (sign-off)
+     - not kept
+     - +8.0 (FF)
+     - n/a
+     - 0 router
+     - 480 new logic cells, 544 cells added
+     - not run
 
 Records of the runs that decided something:
 
@@ -160,5 +170,5 @@ Records of the runs that decided something:
 - ``handoff_views.rst``: the hand-off views and their checks against the block.
 - ``mutant_survivors.rst``: the three surviving mutants of run 7 and what became of each.
 - ``release_1_0.rst``: the release run (run 9) from a clean checkout, with its verdict lines and figures, and ``rules_report_release.txt``, the rules report of its layout.
-- ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 13): the specification change, the new test and its failure on 1.0, the cone, every attempt and why none is closed.
+- ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 14): the specification change, the new test and its failure on 1.0, the cone, every attempt and why none is closed.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
