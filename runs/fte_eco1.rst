@@ -172,7 +172,7 @@ Sign-off of the ECO layout
             fail setup/func/SS: -0.27954 ns, s2_block[230]$_DFF_P_/QN to u_lookup.g_client[38].entry_handled$_SDFF_PP0_/D
             fail setup/func/TT: -0.010638 ns
 
-The slew misses are the new cells' nets that the left-out repair would have buffered. The nets without full parasitics were the nets of the 64 new registers: the stage had named them without the escaped brackets that the database gives its other registers, so the command's extraction and its netlist named them differently, and power and drop stopped on the same mismatch. Commit 4dc96d8 names them alike. On its layout (run 14) every extraction item of the parasitics check passes, frozen and routing pass, electrical and slack give the figures above again, and both proofs pass. Power and drop were started again on that layout, and had not ended when this record was written, so they stand as not run. The project's own checks on the ECO layout: the rules report and the SLVT share pass, the four-state reset passes on the ECO netlist and on the patched RTL, the clock report gives the 1.0 figures within 2 ps (skew 20.3 ps at SS against 18.8, macro lead at least 37.3 ps at FF against 37.9), and the scan shift fails only its balance: all 17 chains shift, but the core chains hold 688 to 736 flops, since each new flop is stitched in ahead of a register of its own entry.
+The slew misses are the new cells' nets that the left-out repair would have buffered. The nets without full parasitics were the nets of the 64 new registers: the stage had named them without the escaped brackets that the database gives its other registers, so the command's extraction and its netlist named them differently, and power and drop stopped on the same mismatch. Commit 4dc96d8 names them alike. On its layout (run 14) every extraction item of the parasitics check passes, frozen and routing pass, electrical and slack give the figures above again, and both proofs pass. Power and drop pass on it too (280.4 mW, 1.41% at the worst rail, the 1.0 figures within 0.1 mW), hold at FF is +7.8 ps as on 1.0, and the frozen figures meet the ECO's targets: 544 cells added, none removed, resized or moved, and 2,072 nets rerouted. The goals check of that partial run reports the bench figures as not measured, since the bench was left out of it; run 13 measured them. The project's own checks on the ECO layout: the rules report and the SLVT share pass, the four-state reset passes on the ECO netlist and on the patched RTL, the clock report gives the 1.0 figures within 2 ps (skew 20.3 ps at SS against 18.8, macro lead at least 37.3 ps at FF against 37.9), and the scan shift fails only its balance: all 17 chains shift, but the core chains hold 688 to 736 flops, since each new flop is stitched in ahead of a register of its own entry.
 
 What was not run
 ----------------
