@@ -171,4 +171,5 @@ Records of the runs that decided something:
 - ``mutant_survivors.rst``: the three surviving mutants of run 7 and what became of each.
 - ``release_1_0.rst``: the release run (run 9) from a clean checkout, with its verdict lines and figures, and ``rules_report_release.txt``, the rules report of its layout.
 - ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 14): the specification change, the new test and its failure on 1.0, the cone, every attempt and why none is closed.
+- ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 and 14 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
