@@ -265,16 +265,16 @@ $(STAMPS)/eco_cone: $(BUILD)/synth.v FORCE
 $(BUILD)/eco_edits.txt: $(STAMPS)/eco_cone
 	python3 scripts/eco_cone.py --base $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --layout $(ECO_BASE)/final.v \
 		$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --liberty ,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) \
-		--reuse --substitute --shared-cut $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
+		--reuse --leaf-rewire --register-glue --substitute --shared-cut $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
 
-ECO_INPUTS := $(ECO_START) $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
+ECO_INPUTS := $(ECO_START) $(ECO_BASE)/scan_chains.txt $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/eco: $(BUILD)/eco_edits.txt FORCE
 	@$(call update_stamp,$(ECO_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
 
 $(BUILD)/routed.odb: $(STAMPS)/eco
 	@echo "ECO: $(TOP) from $(ECO_START)"
-	ECO_START=$(ECO_START) ECO_EDITS=$(BUILD)/eco_edits.txt $(LAYOUT) flow/eco.tcl > $(BUILD)/route.log 2>&1 || \
+	ECO_START=$(ECO_START) ECO_SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt ECO_EDITS=$(BUILD)/eco_edits.txt $(LAYOUT) flow/eco.tcl > $(BUILD)/route.log 2>&1 || \
 		{ tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -A10 "^Routing summary" $(BUILD)/route.log
 endif

@@ -100,4 +100,39 @@ The plan was reviewed before any design work by readers who had only the require
 
 The review also recomputed the read path (about 405 ps), ingress (about 435 ps), egress (about 560 ps), pin counts, lane-bus track counts and the cell count after scan, tree and hold buffers (56,000 to 91,000), and found them within budget. The loop closes only with strong SLVT flops at its register.
 
-One limitation is left in the specification rather than fixed. A client written out of generate and then through check to pass before its generated frame has ended loses the end of that frame, because the write to pass clears the handled bit at once. The specification's Mode changes section tells you to avoid that order.
+One limitation is left in the specification rather than fixed. A client written out of generate and then through check to pass before its generated frame has ended loses the end of that frame, because the write to pass clears the handled bit at once. The specification's Mode changes section tells you to avoid that order. Functional ECO 1 lifts it, as the next section describes.
+
+Functional ECO 1
+----------------
+
+The change of Functional ECO 1 in the plan was reviewed the same way, by a reader who had the requirements, the plan's ECO section, the specification's client table and mode change rules, and the RTL patch of its second form (a generate copy in each calendar entry and a term of the entry's own registers joined at each handled register). The reader found no functional fault. Every calendar entry's handled copy equals the client table's bit of its client after any order of writes, a calendar write and a client write never come in one cycle, and the new term only keeps a bit that is already set. The reader's own simulation of the rule (300,000 random cycles on the patched unit, and on the form that the ECO now takes) gave no mismatch, and the same bench failed on the 1.0 unit. The rows below are the faults found in the second form's timing and budgets, with what the present form does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The joining gate sits after the write's selections on all 184 handled registers, whose paths have about 20 to 60 ps to spare at SS, so one more gate level can miss setup.
+     - The present form changes the low mode bit in the data of the write's mode selection, where it leaves each entry, so nothing is added after the selections.
+     - the ECO's setup slack at SS in its sign-off run
+   * - E2
+     - high
+     - The calendar entries' generate copy needs a new 64-to-1 selection by the calendar write's client number, on a path like the 1.0 copy of the handled bit, with no budget.
+     - Removed with E1: the calendar entries take the shared decision as in 1.0 and need no copy.
+     - the same
+   * - E3
+     - medium
+     - The bound of 4,000 rerouted nets assumed two nets an added cell, where the first ECO layout measured 3.8, so 1,171 added cells would exceed it.
+     - The present form adds about 530 cells with its repair.
+     - ``nets_rerouted`` of the frozen check
+   * - E4
+     - low
+     - The calendar terms also read the calendar write decode, which the layout has no net for, and load the grant logic on the write path.
+     - Removed with E1.
+     - the ECO's setup slack at SS

@@ -455,7 +455,9 @@ Functional ECO 1
 
 Release 1.0 clears a client's handled bit on a write to pass from check, even while the client's exit from generate is still pending, so a client written out of generate and then through check to pass can lose the end of its last generated frame. ECO 1 (``fte_eco1``) keeps every client that has been written to generate handled until the next core reset, as Interface of the FlexE client test engine now states under Client table and Mode changes. It is made on the routed 1.0 database, and the 1.0 RTL, bench and scripts stay as they are, so that ``make`` still rebuilds the 1.0 layout unchanged.
 
-The RTL change is ``eco/fte_eco1_rtl.patch``, applied to a copy of ``rtl/``. Each client table entry gets one register, ``entry_generated``, set by a write of mode 2 and cleared by a core reset, on the entry's own clock gate. The handled bit after a write of mode 0 gains one term, the written client's handled bit and ``entry_generated`` selected by the write's client number, and it joins the old decision last, so that it adds one gate to the write path rather than a second table read ahead of it.
+The RTL change is ``eco/fte_eco1_rtl.patch``, applied to a copy of ``rtl/``. Each client table entry gets one register, ``entry_generated``, set by a write of mode 2 and cleared by a core reset, on the entry's own clock gate. The handled decision of a write of mode 0 reads each entry's mode through a copy whose low bit is cleared once the entry has been written to generate, so that such a client reads as out of check and stays handled. The change sits in the data of the write's 64-to-1 mode selection, where it leaves the entry, and not after the selection: the old selection and decision keep their gates, and the new logic is one gate an entry on a path from registers. The changed bit (``entry_mode_written_low``) is a named net with a keep attribute, so that synthesis keeps it apart and the ECO can put it in place of the mode bit on the layout's selection.
+
+Two earlier forms were tried on the layout and dropped. The first selected ``entry_generated`` by the write's client number and joined it to the decision after the selections: the patched synthesis built that selection 16 gates deep and the ECO missed setup by 313.8 ps at SS. The second read the term by each lane's command index ahead of the write's priority and joined it at 121 nets near the registers: it met setup on the global routes (+13.0 ps), but its four new selections crowded the lookup until detailed routing stopped with over 800 violations.
 
 Cone of the change
 ~~~~~~~~~~~~~~~~~~
@@ -470,20 +472,20 @@ Registers                                                       Count   Change
 ``u_lookup.g_calendar[*].g_entry[*].g_slot.entry_handled``      120     next state: the copies of that bit in both calendars
 =============================================================== ======= =============================================================
 
-Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. From the patch alone the new logic is one 64-to-1 selection of ``entry_generated`` by the write's client number and one gate a new register, about 250 cells. The patched synthesis builds the write's selections in other gates than the routed 1.0 netlist, and only nets proven equal are taken from the layout, so the cone that ``scripts/eco_cone.py`` finds is 479 logic cells and two gates that join the new term to old nets. The new registers take 64 scan flops, stitched into the core chains next to a register of their own entry.
+Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. From the patch alone the new logic is one gate an entry for the changed mode bit, one or two for each new register's input, and an inverter where the layout reads the bit in the other sense, about 250 cells. ``scripts/eco_cone.py`` finds 297 logic cells, and 88 pins of the layout's mode selection (some entries have two, where repair copied a gate) take the changed bit in place of the mode register's output. The new registers take 64 scan flops, stitched into the core chains so that the chains stay balanced.
 
 ECO targets
 ~~~~~~~~~~~
 
-The targets follow from the cone. The ECO's repair may buffer and resize each new cell, so no more than two more cells are allowed for each of the 64 flops and 481 logic cells, and at most 1,700 cells are added in all. The old logic that only the changed registers read is a few gates ahead of their inputs, so at most 50 cells are removed. No start cell may move, since every start cell is locked while the new cells are placed. Every net with a new or moved pin is routed again, about two for each added cell, and the router may move a neighbour, so at most 4,000 nets are rerouted. The layout keeps its ports, pins, pin order, outline, clock tree (apart from the 64 new sinks) and the place of every start cell, and the ECO stage fails like the base flow on a router violation, negative slack in any scene, an unconstrained endpoint or an unrouted net.
+The targets follow from the cone, and they were set for the first form of the patch (64 flops and 481 logic cells). The present form is smaller, and the targets are kept. The ECO's repair may buffer and resize each new cell, so no more than two more cells are allowed for each added cell, and at most 1,700 cells are added in all. The old logic that only the changed registers read is a few gates ahead of their inputs, so at most 50 cells are removed. No start cell may move, since every start cell is locked while the new cells are placed. Every net with a new or moved pin is routed again, and the router may move a neighbour, so at most 4,000 nets are rerouted. The layout keeps its ports, pins, pin order, outline, clock tree (apart from the 64 new sinks) and the place of every start cell, and the ECO stage fails like the base flow on a router violation, negative slack in any scene, an unconstrained endpoint or an unrouted net.
 
 =================== ====== =================================================================
 Figure              Bound  Reason
 =================== ====== =================================================================
-``cells_added``     1,700  64 flops and 481 cone cells, with up to two repair cells each
+``cells_added``     1,700  64 flops and up to 481 cone cells, with up to two repair cells each
 ``cells_removed``   50     old gates that only the changed registers read
 ``cells_moved``     0      every start cell is locked
-``nets_rerouted``   4,000  about two nets for each added cell, and the router's neighbours
+``nets_rerouted``   4,000  the new cells' nets, the changed pins' nets and the router's neighbours
 =================== ====== =================================================================
 
 Verification

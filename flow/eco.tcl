@@ -69,6 +69,7 @@ proc find_pin {inst pin} {
 set touched {}
 set loads_lost {}
 set added {}
+set new_flops {}
 set edits [open $::env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
     if {[string match "#*" $line] || $line eq ""} continue
@@ -117,7 +118,7 @@ while {[gets $edits line] >= 0} {
             dict set touched $net_name 1
         }
         flop {
-            # A new register is a scan flop on its sibling's clock and shift enable, stitched in just ahead of it
+            # A new register is a scan flop on its sibling's clock and shift enable; the chains take it later
             lassign [lrange $words 1 end] name master_name sibling_name data output
             set sibling [find_inst $sibling_name]
             set master [$db findMaster $master_name]
@@ -133,15 +134,12 @@ while {[gets $edits line] >= 0} {
             }
             set clock [[find_pin $sibling CLK] getNet]
             set enable [[find_pin $sibling SE] getNet]
-            set shift_in [[find_pin $sibling SI] getNet]
             [find_pin $flop CLK] connect $clock
             [find_pin $flop SE] connect $enable
             [find_pin $flop D] connect [find_net $data]
             [find_pin $flop QN] connect [find_net $output]
-            [find_pin $flop SI] connect $shift_in
-            [find_pin $sibling SI] disconnect
-            [find_pin $sibling SI] connect [find_net $output]
-            foreach net [list $clock $enable $shift_in] { dict set touched [$net getName] 1 }
+            lappend new_flops [list $flop $sibling]
+            foreach net [list $clock $enable] { dict set touched [$net getName] 1 }
             dict set touched $data 1
             dict set touched $output 1
         }
@@ -152,6 +150,64 @@ while {[gets $edits line] >= 0} {
 }
 close $edits
 puts "eco: [llength $added] cells added"
+
+# Stitch the new flops into the core chains of the start, so that the chains stay balanced: each goes in ahead of
+# the nearest flop of a chain that is still short of its share
+set chain_of {}
+set chain_length {}
+set chains [open $::env(ECO_SCAN_CHAINS)]
+while {[gets $chains line] >= 0} {
+    # The names keep their escapes, so the line is split by a pattern rather than read as a list
+    if {![regexp {^(\d+) (\d+) (.+)$} $line -> chain position name]} { error "eco: scan chain line '$line'" }
+    if {$chain >= $scan_chains_core} continue
+    dict set chain_of $name $chain
+    dict incr chain_length $chain
+}
+close $chains
+set total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_flops]}]
+set share [expr {$total / $scan_chains_core}]
+set longer [expr {$total % $scan_chains_core}]
+set need {}
+foreach {chain length} [lsort -stride 2 -index 1 -integer -decreasing $chain_length] {
+    set goal [expr {$longer > 0 ? $share + 1 : $share}]
+    incr longer -1
+    if {$goal < $length} { error "eco: scan chain $chain holds $length flops, over its share of $goal" }
+    dict set need $chain [expr {$goal - $length}]
+}
+set members {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $chain_of $name]} continue
+    lassign [$inst getLocation] x y
+    dict lappend members [dict get $chain_of $name] [list $inst $x $y]
+}
+foreach entry $new_flops {
+    lassign $entry flop sibling
+    lassign [$sibling getLocation] x0 y0
+    set best ""
+    set best_distance 0
+    dict for {chain count} $need {
+        if {$count <= 0} continue
+        foreach member [dict get $members $chain] {
+            lassign $member inst x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $chain $inst]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "eco: no scan chain is left for [$flop getName]" }
+    lassign $best chain target
+    set shift_in [[find_pin $target SI] getNet]
+    set output [[find_pin $flop QN] getNet]
+    [find_pin $flop SI] connect $shift_in
+    [find_pin $target SI] disconnect
+    [find_pin $target SI] connect $output
+    dict set touched [$shift_in getName] 1
+    dict incr need $chain -1
+}
+puts "eco: [llength $new_flops] new flops stitched into $scan_chains_core core chains of $share to [expr {$share + ($total % $scan_chains_core > 0)}] flops"
 
 # Sweep the cells that no longer drive anything, back along their inputs
 set swept {}
@@ -227,7 +283,17 @@ proc connected_middle {inst {largest 40}} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-set unplaced [lmap name $added { find_inst $name }]
+# Put each new flop where its sibling stands, next to their clock gate, so that its clock wire stays short
+foreach entry $new_flops {
+    lassign $entry flop sibling
+    $flop setLocation {*}[$sibling getLocation]
+    $flop setPlacementStatus PLACED
+}
+set unplaced {}
+foreach name $added {
+    set inst [find_inst $name]
+    if {![$inst isPlaced]} { lappend unplaced $inst }
+}
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
     set waiting {}
     foreach inst $unplaced {
@@ -296,13 +362,10 @@ detailed_placement
 check_placement
 lock_start_cells 0
 
-# Repair of the new logic is left out for now: its buffers crowd the lookup's west strip until detailed routing
-# can't close, while the cone without them routes clean
-set repair_new_cells 0
 estimate_parasitics -placement
 puts "ECO placement before repair"
 puts [report_timing_figures {slow fast shift_slow shift_fast}]
-if {$repair_new_cells} { repair_new_logic placement }
+repair_new_logic placement
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -354,12 +417,10 @@ puts "ECO global route before repair"
 puts [report_timing_figures {slow fast shift_slow shift_fast}]
 
 # Repair again on the global routes, then route the changed nets again
-if {$repair_new_cells} {
-    global_route -start_incremental
-    repair_new_logic "global route"
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
+global_route -start_incremental
+repair_new_logic "global route"
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Every net whose pins differ from the start loses its old wires
 set rerouted 0

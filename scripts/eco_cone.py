@@ -341,6 +341,11 @@ def main():
     parser.add_argument("--avoid", help="file of layout nets that new logic must not be taken from")
     parser.add_argument("--reuse", action="store_true", help="take layout nets of equal random value for new logic")
     parser.add_argument("--substitute", action="store_true", help="try one new net in place of a lost base net")
+    parser.add_argument("--leaf-rewire", action="store_true",
+                        help="put a named term of the new netlist in place of one old register on the loads that need it")
+    parser.add_argument("--inverter-cell", default="INVx1_ASAP7_75t_SL", help="inverter for a term of the other sense")
+    parser.add_argument("--register-glue", action="store_true",
+                        help="join a register's old input to a term of its own by a gate at the register")
     parser.add_argument("--shared-cut", action="store_true", help="try first one net that every changed input reads")
     parser.add_argument("--width", type=int, default=24576, help="random values per net")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cells and nets")
@@ -637,7 +642,7 @@ def main():
 
     # A net of the layout put in place must leave every register, clock gate and port that it reaches in the
     # layout with the new netlist's value there, not only the changed registers
-    def holds_in_layout(net, value):
+    def holds_in_layout(net, value, skip=()):
         order = []
         seen = set()
         stack = [(net, False)]
@@ -671,7 +676,7 @@ def main():
                 if values.get(pin, layout_signature[pin]) != new_signature.get(pin):
                     return False
                 continue
-            if pin in ("CLK", "SE", "SI"):
+            if pin in ("CLK", "SE", "SI") or name in skip:
                 continue
             layout_net = layout.pins[name][pin]
             if name not in new.pins or pin not in new.pins[name]:
@@ -798,15 +803,104 @@ def main():
     shared_new_all = [net for net in new_reach if len(new_reach[net]) >= 2 and new_signature[net] not in constant
                       and combinational_inputs(new, net) is not None]
 
-    # Cover the changed registers greedily: a net that several of them read, nearest the registers first, replaced
+    unsettled = set(range(len(data_pins)))
+
+    # Change a table's data where it leaves the entry: a named term of the new netlist that reads one old register
+    # and new ones takes that register's place on those of its layout loads that lead to the changed registers.
+    # Random values choose the loads (a load that leads elsewhere changes a register that must not change), and z3
+    # proves all of them together.
+    leaf_rewires = []
+    if arguments.leaf_rewire:
+        terms = []
+        for net in sorted(new.driver):
+            if net.startswith("_") or combinational_inputs(new, net) is None or not reads_added(net):
+                continue
+            read = [name for kind, name in reads(new, net, new_reads) if kind == "register" and name not in added_set]
+            if len(read) == 1 and read[0] in layout.masters:
+                terms.append((net, read[0]))
+        print(f"eco cone: {len(terms)} named terms that change one old register's value")
+        trial_pins = []
+        for term, register in terms:
+            old_net = next(n for p, n in layout.pins[register].items() if p in outputs[layout.masters[register]])
+            # The layout's loads read the register's output; the term stands in with the same sense
+            value = new_signature[term]
+            inverted = simulation.mask & ~value
+            if bin(inverted ^ layout_signature[old_net]).count("1") < bin(value ^ layout_signature[old_net]).count("1"):
+                value, sense = inverted, "not"
+            else:
+                sense = None
+            for load, pin in layout.loads.get(old_net, []):
+                if layout.sequential(load) or layout.masters[load].startswith("ICG"):
+                    continue
+                output_pins = [p for p in layout.pins[load] if p in outputs[layout.masters[load]]]
+                if len(output_pins) != 1:
+                    continue
+                inputs = {p: n for p, n in layout.pins[load].items() if p not in outputs[layout.masters[load]]}
+                known = {p: (value if p == pin else layout_signature[n]) for p, n in inputs.items()}
+                output = layout.pins[load][output_pins[0]]
+                changed_value = eval(simulation.functions[layout.masters[load]][output_pins[0]], {},
+                                     {"value": known}) & simulation.mask
+                # One pin alone gives the changed registers their new value only for its own entry, so they are
+                # left to the joint proof; every other register must keep its value
+                if holds_in_layout(output, changed_value, skip=changed):
+                    trial_pins.append((load, pin, term, sense, list(holds_in_layout.endpoints)))
+        print(f"eco cone: {len(trial_pins)} layout pins on which a term may stand")
+
+        # Prove all together on a copy of the layout's connections with the terms in place
+        class Patched:
+            pass
+        patched = Patched()
+        patched.driver = layout.driver
+        patched.masters = layout.masters
+        patched.sequential = layout.sequential
+        patched.pins = dict(layout.pins)
+        replaced = {}
+        for index, (load, pin, term, sense, _) in enumerate(trial_pins):
+            patched.pins[load] = dict(patched.pins[load])
+            stand_in = f"leaf {index}"
+            patched.pins[load][pin] = stand_in
+            body = prover.define(new, "N", term)
+            replaced[stand_in] = f"(not {body})" if sense else body
+        endpoints = sorted({(name, pin) for *_, found in trial_pins for name, pin in found if name != "port"})
+        proven = bool(trial_pins)
+        for name, pin in endpoints:
+            if pin in ("CLK", "SE", "SI"):
+                continue
+            substituted = prover.define(patched, "P", layout.pins[name][pin], replaced)
+            if name in new.pins and pin in new.pins[name]:
+                reference = prover.define(new, "N", new.pins[name][pin])
+            else:
+                reference = prover.define(layout, "L", layout.pins[name][pin])
+            if not prover.equal(substituted, reference):
+                print(f"eco cone: the terms in place leave {name}/{pin} unequal; no pin is taken")
+                proven = False
+                break
+        if proven:
+            for load, pin, term, sense, _ in trial_pins:
+                leaf_rewires.append((load, pin, term, sense))
+            reached = {name for name, _ in endpoints}
+            done = {index for index in unsettled if data_pins[index][0] in reached}
+            unsettled -= done
+            settled.update(data_pins[index] for index in done)
+        print(f"eco cone: {len(leaf_rewires)} layout pins take a term, settling {len(settled)} of {len(data_pins)} "
+              f"register inputs")
+
+    # Cover the changed registers greedily: a net that several of them read, the widest first, replaced
     # by a new net, alone or joined to the old net by an OR gate. Synthesis may copy a net, so the new net need not
     # reach the same registers; random values choose it and z3 proves it.
-    unsettled = set(range(len(data_pins)))
     choices = sorted((net for net in base_reach if len(base_reach[net]) >= 2
                       and combinational_inputs(base, net) is not None and layout_carries(net, net)),
-                     key=lambda net: (base_level.get(net, 0), -len(base_reach[net]), net))
+                     key=lambda net: (-len(base_reach[net]), base_level.get(net, 0), net))
     fresh = sorted((net for net in shared_new_all if new_signature[net] not in present_base),
                    key=lambda net: (new_cells_for(net, set()), net))
+    # A net that keeps a name of the RTL, such as a term held apart by a keep attribute, is the only one tried when
+    # there is one: trying every new net against every shared base net takes hours at this size
+    # A command that random values never spell leaves such a term at zero on all of them, so it is taken whatever its
+    # values, and z3 decides.
+    named = sorted(net for net in new_reach if len(new_reach[net]) >= 2 and not net.lstrip("\\").startswith("_")
+                   and combinational_inputs(new, net) is not None and reads_added(net))
+    if named:
+        fresh = named
     print(f"eco cone: {len(choices)} shared base nets to replace, {len(fresh)} new shared nets to try")
     covers = []
     for net in choices if arguments.shared_cut else []:
@@ -865,6 +959,46 @@ def main():
                 settled.update(data_pins[index] for index in done)
     print(f"eco cone: {len(covers)} shared nets replaced, settling {len(data_pins) - len(unsettled)} of {len(data_pins)} "
           f"register inputs")
+    # Join each register's old input to a term of its own by a gate at the register, where the new netlist has
+    # such a term near the register: the old logic then keeps its cells and gains only the joining gate
+    register_glue = []
+    for name, pin in [data_pins[index] for index in sorted(unsettled)] if arguments.register_glue else []:
+        layout_net = layout.pins[name].get(pin)
+        new_net = new.pins[name][pin]
+        if layout_net is None or layout_net not in layout_signature:
+            continue
+        near = []
+        frontier = [new_net]
+        for depth in range(3):
+            following = []
+            for net in frontier:
+                inputs = combinational_inputs(new, net)
+                if not inputs:
+                    continue
+                for input_net in inputs.values():
+                    if input_net not in near and new_signature[input_net] not in constant:
+                        near.append(input_net)
+                        following.append(input_net)
+            frontier = following
+        near.sort(key=lambda net: (new_cells_for(net, set()), net))
+        found = None
+        for candidate in near:
+            for glue in ("or", "and"):
+                if joined(layout_signature[layout_net], new_signature[candidate], glue) != new_signature[new_net]:
+                    continue
+                term = f"({glue} {prover.define(layout, 'L', layout_net)} {prover.define(new, 'N', candidate)})"
+                if prover.equal(term, prover.define(new, "N", new_net)):
+                    found = (candidate, glue)
+                    break
+            if found:
+                break
+        if found:
+            register_glue.append((name, pin, layout_net, found[0], found[1]))
+            unsettled.discard(data_pins.index((name, pin)))
+            settled.add((name, pin))
+    if arguments.register_glue:
+        print(f"eco cone: {len(register_glue)} register inputs joined to a term of their own at the register")
+
     glued = [(net, candidate, glue) for net, candidate, glue in covers if glue]
     substitutions.extend((net, candidate) for net, candidate, glue in covers if not glue)
     if not unsettled:
@@ -902,6 +1036,27 @@ def main():
         new_cells[cell] = arguments.or_cell if glue == "or" else arguments.and_cell
         glue_cells.append((cell, net, build(candidate), output))
         moves.append((net, output))
+    inverted_terms = {}
+    for load, pin, term, sense in leaf_rewires:
+        net = build(term)
+        if sense:
+            if term not in inverted_terms:
+                cell = f"{arguments.prefix}leaf_{len(inverted_terms)}"
+                output = f"{cell}_Y"
+                new_nets.append(output)
+                new_cells[cell] = arguments.inverter_cell
+                connections.append((cell, "A", net, term))
+                connections.append((cell, "Y", output, None))
+                inverted_terms[term] = output
+            net = inverted_terms[term]
+        rewires.append((load, pin, net))
+    for name, pin, layout_net, candidate, glue in register_glue:
+        cell = f"{arguments.prefix}glue_{len(glue_cells)}"
+        output = f"{cell}_Y"
+        new_nets.append(output)
+        new_cells[cell] = arguments.or_cell if glue == "or" else arguments.and_cell
+        glue_cells.append((cell, layout_net, build(candidate), output))
+        rewires.append((name, pin, output))
     for name, pin in data_pins:
         if (name, pin) not in settled:
             mend(new.pins[name][pin], base.pins[name].get(pin), (name, pin))
@@ -956,7 +1111,9 @@ def main():
         for master in new_cells.values():
             types[base_type(master)] += 1
         report.write("  " + ", ".join(f"{t} {c}" for t, c in sorted(types.items())) + "\n")
-        report.write(f"nets replaced: {len(moves)}, {len(glue_cells)} of them through a gate that joins the old net\n")
+        report.write(f"layout pins given a new term: {len(leaf_rewires)}\n")
+        report.write(f"register inputs joined at the register: {len(register_glue)}\n")
+        report.write(f"nets replaced: {len(moves)}, {len(glued)} of them through a gate that joins the old net\n")
         for net, replacement in moves:
             report.write(f"  {net} -> {replacement}\n")
         report.write(f"kept gates rewired: {len(kept_gates)}\n")
