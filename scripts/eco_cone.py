@@ -842,7 +842,9 @@ def main():
                                      {"value": known}) & simulation.mask
                 # One pin alone gives the changed registers their new value only for its own entry, so they are
                 # left to the joint proof; every other register must keep its value
-                if holds_in_layout(output, changed_value, skip=changed):
+                # A load that leads to a shift input, such as a hold buffer on a scan chain, stays on the register
+                if holds_in_layout(output, changed_value, skip=changed) and \
+                        not any(p in ("CLK", "SE", "SI") for _, p in holds_in_layout.endpoints):
                     trial_pins.append((load, pin, term, sense, list(holds_in_layout.endpoints)))
         print(f"eco cone: {len(trial_pins)} layout pins on which a term may stand")
 
