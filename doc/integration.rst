@@ -161,7 +161,7 @@ To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``tb_clk`` 
 ECO 1
 -----
 
-ECO 1 changes one firmware rule and nothing at the pins: the ports, pin places, clock figures, port budgets, supply hookup, reserved tracks and hand-off views stay those of release 1.0. With it, a client that has been written to generate stays handled until the next core reset, so a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. Until the ECO is released, firmware for the block must keep the 1.0 rule that Interface of the FlexE client test engine states under Mode changes. The ECO is not released: its layout is not yet routed at positive slack or proven equal to its RTL (``runs/fte_eco1.rst``).
+ECO 1 changes one firmware rule and nothing at the pins: the ports, pin places, clock figures, port budgets, supply hookup and reserved tracks stay those of release 1.0, and the ECO's own hand-off views are written from its layout (``make eco-views``, under ``build/fte_eco1/views``). With it, a client that has been written to generate stays handled until the next core reset, so a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. Release 1.1 is the 1.0 layout with ECO 1. Firmware for a block of release 1.0 must keep the 1.0 rule that Interface of the FlexE client test engine states under Mode changes.
 
 Estimates
 ---------

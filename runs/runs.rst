@@ -157,6 +157,26 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router
      - 480 new logic cells, 544 cells added
      - not run
+   * - 15
+     - ECO 1 with the low mode bit changed in the data of the write's selection, to GDS; whole sign-off fails only its record check
+     - 9683ab6
+     - +26.3 (sign-off), +18.8 (flow)
+     - 0
+     - +7.9 (FF)
+     - 122 after the global router's passes
+     - 0 router, 0 deck
+     - 297 new logic cells, 603 cells added
+     - 9,781.9 cells
+   * - 16
+     - ECO 1: whole sign-off with ``--record`` on the layout of run 15, SIGNOFF PASS (29 passed, five not applicable)
+     - 9683ab6
+     - +26.3 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 15
+     - as run 15
 
 Records of the runs that decided something:
 
@@ -170,6 +190,6 @@ Records of the runs that decided something:
 - ``handoff_views.rst``: the hand-off views and their checks against the block.
 - ``mutant_survivors.rst``: the three surviving mutants of run 7 and what became of each.
 - ``release_1_0.rst``: the release run (run 9) from a clean checkout, with its verdict lines and figures, and ``rules_report_release.txt``, the rules report of its layout.
-- ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 14): the specification change, the new test and its failure on 1.0, the cone, every attempt and why none is closed.
-- ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 and 14 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
+- ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 16): the specification change, the new test and its failure on 1.0, the cone, every attempt, the form that closed and its sign-off.
+- ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 to 16 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.

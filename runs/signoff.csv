@@ -14,3 +14,18 @@ fte,setup_slack_ns,0.028036
 fte,synth_cells,52103
 fte,timed_endpoints,49103
 fte,wire_length_um,636277
+fte_eco1,bench_latency_cycles,11
+fte_eco1,bench_throughput_gbps,371.2
+fte_eco1,cell_area_um2,9781.93
+fte_eco1,core_area_um2,24317.2
+fte_eco1,die_area_um2,25088
+fte_eco1,excepted_endpoints,56
+fte_eco1,exceptions,20
+fte_eco1,hold_slack_ns,0.007942
+fte_eco1,max_delays_ns,8.88965
+fte_eco1,period_ns,0.68965
+fte_eco1,power_mw,280.517
+fte_eco1,setup_slack_ns,0.026331
+fte_eco1,synth_cells,52250
+fte_eco1,timed_endpoints,49359
+fte_eco1,wire_length_um,651569
