@@ -120,7 +120,7 @@ The change of Functional ECO 1 in the plan was reviewed the same way, by a reade
      - high
      - The joining gate sits after the write's selections on all 184 handled registers, whose paths have about 20 to 60 ps to spare at SS, so one more gate level can miss setup.
      - The present form changes the low mode bit in the data of the write's mode selection, where it leaves each entry, so nothing is added after the selections.
-     - the ECO's setup slack at SS in its sign-off run
+     - the ECO's setup slack at SS in its sign-off run (+26.3 ps, run 15)
    * - E2
      - high
      - The calendar entries' generate copy needs a new 64-to-1 selection by the calendar write's client number, on a path like the 1.0 copy of the handled bit, with no budget.
@@ -129,8 +129,8 @@ The change of Functional ECO 1 in the plan was reviewed the same way, by a reade
    * - E3
      - medium
      - The bound of 4,000 rerouted nets assumed two nets an added cell, where the first ECO layout measured 3.8, so 1,171 added cells would exceed it.
-     - The present form adds about 530 cells with its repair.
-     - ``nets_rerouted`` of the frozen check
+     - The present form adds 603 cells with its repair, and 2,235 nets are rerouted.
+     - ``nets_rerouted`` of the frozen check (run 15)
    * - E4
      - low
      - The calendar terms also read the calendar write decode, which the layout has no net for, and load the grant logic on the write path.

@@ -472,7 +472,7 @@ Registers                                                       Count   Change
 ``u_lookup.g_calendar[*].g_entry[*].g_slot.entry_handled``      120     next state: the copies of that bit in both calendars
 =============================================================== ======= =============================================================
 
-Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. From the patch alone the new logic is one gate an entry for the changed mode bit, one or two for each new register's input, and an inverter where the layout reads the bit in the other sense, about 250 cells. ``scripts/eco_cone.py`` finds 297 logic cells, and 88 pins of the layout's mode selection (some entries have two, where repair copied a gate) take the changed bit in place of the mode register's output. The new registers take 64 scan flops, stitched into the core chains so that the chains stay balanced.
+Nothing else changes: the initialization marks, the client table's other fields, the lane pipeline and the clock gates keep their logic. From the patch alone the new logic is one gate an entry for the changed mode bit, one or two for each new register's input, and an inverter where the layout reads the bit in the other sense, about 250 cells. ``scripts/eco_cone.py`` finds 297 logic cells, and 64 pins of the layout's mode selection, one an entry, take the changed bit in place of the mode register's output. Loads of the mode register that lead to a scan shift input (hold buffers on the chains) keep the register. The new registers take 64 scan flops, stitched into the core chains so that the chains stay balanced.
 
 ECO targets
 ~~~~~~~~~~~
