@@ -177,6 +177,26 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as run 15
      - as run 15
+   * - 17
+     - release 1.1: ``make signoff`` on a clean checkout, the 1.0 level and the ECO to GDS with both sign-offs (SIGNOFF PASS each) and every project check
+     - ea1b9e3
+     - +28.0 (1.0), +26.3 (ECO)
+     - 0
+     - +7.8, +7.9 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as runs 9 and 15
+     - as runs 9 and 15
+   * - 18
+     - release 1.1: ``signoff run signoff/fte_eco1.toml --release``, SIGNOFF PASS (30 passed, four not applicable)
+     - ea1b9e3
+     - +26.3
+     - 0
+     - +7.9 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 15
+     - as run 15
 
 Records of the runs that decided something:
 
@@ -192,4 +212,5 @@ Records of the runs that decided something:
 - ``release_1_0.rst``: the release run (run 9) from a clean checkout, with its verdict lines and figures, and ``rules_report_release.txt``, the rules report of its layout.
 - ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 16): the specification change, the new test and its failure on 1.0, the cone, every attempt, the form that closed and its sign-off.
 - ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 to 16 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
+- ``release_1_1.rst``: the release 1.1 runs (17 and 18) from a clean checkout, with the release run's verdict lines and figures.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
