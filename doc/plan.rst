@@ -457,7 +457,7 @@ Release 1.0 clears a client's handled bit on a write to pass from check, even wh
 
 The RTL change is ``eco/fte_eco1_rtl.patch``, applied to a copy of ``rtl/``. Each client table entry gets one register, ``entry_generated``, set by a write of mode 2 and cleared by a core reset, on the entry's own clock gate. The handled decision of a write of mode 0 reads each entry's mode through a copy whose low bit is cleared once the entry has been written to generate, so that such a client reads as out of check and stays handled. The change sits in the data of the write's 64-to-1 mode selection, where it leaves the entry, and not after the selection: the old selection and decision keep their gates, and the new logic is one gate an entry on a path from registers. The changed bit (``entry_mode_written_low``) is a named net with a keep attribute, so that synthesis keeps it apart and the ECO can put it in place of the mode bit on the layout's selection.
 
-Two earlier forms were tried on the layout and dropped. The first selected ``entry_generated`` by the write's client number and joined it to the decision after the selections: the patched synthesis built that selection 16 gates deep and the ECO missed setup by 313.8 ps at SS. The second read the term by each lane's command index ahead of the write's priority and joined it at 121 nets near the registers: it met setup on the global routes (+13.0 ps), but its four new selections crowded the lookup until detailed routing stopped with over 800 violations.
+Three earlier forms were tried on the layout and dropped. The first selected ``entry_generated`` by the write's client number and joined it to the decision after the selections: the patched synthesis built that selection 16 gates deep and the ECO missed setup by 313.8 ps at SS. The second kept a copy of ``entry_generated`` in each calendar entry and joined a term of each entry's own registers at its handled register: the copy's new 64-to-1 selection by the calendar write's client number missed setup (-81.2 ps routed) and the ECO added 2,356 cells. The third read the term by each lane's command index ahead of the write's priority and joined it at 121 nets near the registers: it met setup on the global routes (+13.0 ps), but its four new selections crowded the lookup until detailed routing stopped with over 800 violations. The ECO's run record gives each attempt.
 
 Cone of the change
 ~~~~~~~~~~~~~~~~~~
