@@ -136,3 +136,38 @@ The change of Functional ECO 1 in the plan was reviewed the same way, by a reade
      - The calendar terms also read the calendar write decode, which the layout has no net for, and load the grant logic on the write path.
      - Removed with E1.
      - the ECO's setup slack at SS
+
+Speed grade
+-----------
+
+The speed grade of the plan was reviewed by one reader who had the requirements, the plan, the grade's job and limits, and the measured figures of the released layout, and who worked the grade's budgets through at 625 ps. Every path estimate of Budgets fits, the tightest (the loop) at about 544 ps, but the 1.1 layout's worst path takes 663.4 ps, so the grade must recover about 38 ps on the measured paths. The reader also found within budget the context read (about 437 ps), the stage 2 calendar read (about 449 ps), the ingress path (+199 ps), the egress path after the tree (+107 ps), the lane buses' tracks in the band (84% of the usable M4 and M6 tracks), the macros' hold lead, hold at FF and scan shift (which do not depend on the period), the power (about 306 mW) and static drop (about 1.55% on VDD) at 1.6 GHz, and the SLVT headroom (about 7,700 cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The bench runs at the design description's clock. At 0.625 ns four blocks a cycle give 409.6 Gb/s, so a floor of 371 Gb/s would pass a grade that drops one block in twelve (375.5 Gb/s). A bench held at 0.68965 ns would be 10% off the constraints' period, which the power check rejects.
+     - The goal is 409.4 Gb/s, and the grade's design description gives ``clk`` at 0.625 ns, so the workload measures throughput and power activity at the grade's clock.
+     - the grade's bench and power checks in its sign-off run
+   * - G2
+     - medium
+     - Before the tree the clocks are ideal. Placement timing leaves out the 1.1 tree's skew (20.2 ps) and up to about 28 ps of derate on the clock paths that are not shared, 30 to 49 ps in all, against the 38 ps to recover. An attempt that looks nearly met at placement can end that far negative after the tree. The egress path loses about 38 ps from placement to the tree.
+     - Placement is timed and repaired with a setup uncertainty of 60 ps (40 ps for the tree, from the 1.1 layout's measured loss), the macros get their early tap's lead, and detailed routing is decided on the timing after the tree.
+     - each attempt's run record, with its timing at placement and after the tree
+   * - G3
+     - low
+     - The 1.0 netlist starts at 62.8% in the outline, so 63% leaves 49 um² (0.5%) of growth, and a netlist synthesized at a 9.4% shorter period will grow past it.
+     - The outline is kept as the footprint of the slot. The grade's starting utilization is reported, the band is held at no more than 65% at placement, and area is spent only where paths need it.
+     - the floorplan stage's summary and the floorplan check of the grade
+   * - G4
+     - low
+     - The limits give ``cells`` at twice the plan's 80,000, and the command lets synthesis hold 1.5 times that, about 240,000, far above what the machine signs off.
+     - None: the figure follows the level's own limit, and the grade's netlist of about 52,000 cells is far below either bound.
+     - the size check of the grade's sign-off run

@@ -488,6 +488,90 @@ Figure              Bound  Reason
 ``nets_rerouted``   4,000  the new cells' nets, the changed pins' nets and the router's neighbours
 =================== ====== =================================================================
 
+Speed grade fte_1600
+--------------------
+
+The grade ``fte_1600`` is the function of release 1.1 (the RTL with ``eco/fte_eco1_rtl.patch``) closed at 1.6 GHz, a core period of 625.0 ps, at the same corners, derates and uncertainties. It keeps the 224 x 112 um outline, the pin sides and the pin order of ``fte``, so that it drops into the block's floorplan slot, and it is built from synthesis on the patched copies, not by an ECO. Its build folder is ``build/fte_1600``, and it runs on the same scripts as ``fte``. The core period is one setting, ``CORE_PERIOD_PS`` (689.65 for ``fte`` and ``fte_eco1``, 625.0 for the grade), which the functional constraints read for the clock, the north ports' 40% share and the bounds of the reset and the snapshot request. The grade's design description is the ECO's with ``clk`` at 0.625 ns, so every bench run is made at the grade's clock. Four blocks a cycle then give 409.6 Gb/s, and the workload's activity is that of the grade.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+The table takes each path of Budgets, with its derated estimate, against 625 ps, and against the paths of the 1.1 layout timed at 625 ps. Those figures are the worst setup slack of the path's register group on the routed ECO 1 database at the slow corner, with its own clock tree and extracted parasitics (``scripts/path_groups.tcl`` and ``scripts/path_summary.py``, in the run record of the speed grade). The 1.1 layout meets 689.65 ps by +26.3 ps, so at 625 ps its worst path misses by about 38 ps, and by 45.9 ps in this analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 14 36
+
+   * - Path
+     - Estimate (ps)
+     - Margin at 625 ps
+     - 1.1 layout at 625 ps
+     - Fix
+   * - read path, context macro to stage 5
+     - 436.8
+     - 188.2
+     - +247.0
+     - none
+   * - loop, stage 6 to stage 6
+     - 543.5
+     - 81.5
+     - -38.7 (169 ends)
+     - synthesis and repair at 625 ps, SLVT on the loop
+   * - stage 2, calendar read
+     - 449.0
+     - 176.0
+     - -4.5 (2 ends)
+     - synthesis at 625 ps
+   * - stage 3, client table read, order, allocation
+     - 449.0
+     - 176.0
+     - -45.3 (75 ends)
+     - synthesis and repair at 625 ps
+   * - macro inputs, stage 3 or 6 to the macros
+     - 266.5
+     - 358.5
+     - +16.2
+     - none
+   * - ingress, pin to stage 1
+     - 418.0
+     - 207.0
+     - +89.9
+     - none
+   * - egress, stage 11 to pin
+     - 510.5
+     - 114.5
+     - -5.5 (1 end)
+     - repair at 625 ps
+   * - egress valid, reset synchronizer to pin
+     - (not budgeted)
+     - 
+     - -38.2 (4 ends)
+     - placement and repair at 625 ps
+   * - lane buses across the band, stage 4 to 5 and 9 to 10
+     - (one register a stage)
+     - 
+     - +127.9, +55.2
+     - none
+
+Paths that the budgets do not name also miss on the 1.1 layout at 625 ps: the stage 6 update from the lookup's stage 5 registers (-45.9 ps) and from the stage 5 context (-33.2 ps), the counter-read sums of the handler (-39.9 ps), the checker's error count (-37.3 ps), the calendar writes into the calendar entries (-35.1 ps) and their clock gates' enables (-28.5 ps), and the live-value read at stage 4 (-17.9 ps). In all, 642 endpoints miss. The estimates all fit, and the misses come from the 1.1 layout's sizing, not from its logic depth: setup repair stops once a path meets its clock, so on the 1.1 layout every group that was near 689.65 ps sits within 40 ps of it. No path calls for an RTL change.
+
+The fixes are therefore those of the flow:
+
+- Synthesis runs at 625 ps, so that every cone is mapped for the grade's clock. The synthesis estimate of the 1.0 netlist missed its clock by 39 ps and the layout then met it by 26 ps, so the estimate is no bar to the layout.
+- Placement is judged and repaired as the tree will time it (below).
+- Repair after the tree and on the global routes is that of ``fte``, against the real tree. SLVT is spent where repair needs it, within 32% of the cells (19.6% on the 1.1 layout, which leaves about 7,700 cells).
+- The reset synchronizer's last stage, which gates the egress valid bits, has five loads, and timing-driven placement and repair are left to take it towards the east edge. The clock is not changed for it.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Before the clock tree the clocks are ideal, so placement timing leaves out the tree's skew and the derate on the parts of the clock paths that launch and capture do not share. On the 1.1 layout at 625 ps, the setup slack of 1,595 register-to-register endpoints within 80 ps of failing is 31.2 ps worse on the mean with the built tree than with ideal clocks, 40.4 ps worse at the 90th percentile and 47.4 ps at most. The grade's placement is therefore timed and repaired with a setup uncertainty of 60 ps on ``clk`` (the specification's 20 ps and 40 ps for the tree). The macros' clock pins are given their early tap's lead of 60 ps at the slow corner (68 to 91 ps measured on the 1.1 layout), so that the read paths are not repaired for a lead that the tree will give them. Both settings apply only before the tree and only to the grade, so ``fte`` rebuilds as released. From the clock tree on, timing is that of the built tree, and detailed routing is decided on it: the routing stage routes only when setup and hold at global route are within 2% of the period.
+
+Outline
+~~~~~~~
+
+The outline is that of ``fte``, which started the 1.0 netlist at 62.8% with padding. A netlist synthesized for a shorter period is larger, so the grade may start a little above 63%, and its starting utilization is reported by the floorplan stage and the floorplan check. The band between the macro rows must stay at no more than 65% at placement. Area is spent (upsizing, SLVT, buffering) only by repair on paths that need it, and repair sizes other cells down where they have slack.
+
 Verification
 ------------
 
