@@ -5,6 +5,12 @@ include tools/tools.mk
 
 TOP := fte
 BUILD := build/flow
+
+# Level of sign-off, and the core clock period in ps, the one setting that the constraints take it from
+LEVEL ?= fte
+CORE_PERIOD_PS ?= 689.65
+export CORE_PERIOD_PS
+export FLOW_LEVEL := $(LEVEL)
 STAMPS := $(BUILD)/inputs
 DESIGN := design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -38,7 +44,7 @@ update_stamp = mkdir -p $(@D) && { echo '$(2)'; $(TOOL_VERSIONS); sha256sum $(1)
 SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/kit.mk $(DESIGN)
 
 $(STAMPS)/synth: FORCE
-	@$(call update_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+	@$(call update_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(CORE_PERIOD_PS))
 
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@echo "synthesis: $(TOP)"
@@ -50,7 +56,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v constraints/func.sdc flow/settings.tcl flow
 	flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/parasitics.tcl flow/kit.mk tools/tools.mk
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	@$(call update_stamp,$(FLOORPLAN_INPUTS),$(CELL_LEFS) $(MACRO_LEFS))
+	@$(call update_stamp,$(FLOORPLAN_INPUTS),$(CELL_LEFS) $(MACRO_LEFS) $(CORE_PERIOD_PS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	@echo "floorplan: $(TOP)"
@@ -62,7 +68,7 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb flow/kit.mk constraints/func.sdc constrai
 	flow/scan_stitch.tcl flow/rules.tcl flow/report_timing.tcl flow/parasitics.tcl tools/tools.mk
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
-	@$(call update_stamp,$(PLACE_INPUTS),$(LAYOUT_DONT_USE))
+	@$(call update_stamp,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 $(BUILD)/placed.odb: $(STAMPS)/place
 	@echo "placement: $(TOP)"
@@ -80,7 +86,7 @@ check-floorplan: $(BUILD)/placed.odb
 
 # Constraints and taps before routing
 early: $(BUILD)/placed.odb
-	signoff run signoff/fte.toml --early $(BUILD)/placed.def --out build/signoff/fte.early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff/$(LEVEL).early
 
 # ---------------------------------------------------------------------------
 # Verification checks: four-state reset simulation and equivalence
@@ -235,7 +241,7 @@ views: $(VIEWS)/$(TOP).lef $(CORNER_VIEWS)
 CTS_INPUTS := $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/cts: $(BUILD)/placed.odb FORCE
-	@$(call update_stamp,$(CTS_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
+	@$(call update_stamp,$(CTS_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	@echo "clock tree: $(TOP)"
@@ -246,7 +252,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
-	@$(call update_stamp,$(ROUTE_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
+	@$(call update_stamp,$(ROUTE_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 ifeq ($(ECO_START),)
 $(BUILD)/routed.odb: $(STAMPS)/route
@@ -270,7 +276,7 @@ $(BUILD)/eco_edits.txt: $(STAMPS)/eco_cone
 ECO_INPUTS := $(ECO_START) $(ECO_BASE)/scan_chains.txt $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/eco: $(BUILD)/eco_edits.txt FORCE
-	@$(call update_stamp,$(ECO_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
+	@$(call update_stamp,$(ECO_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 $(BUILD)/routed.odb: $(STAMPS)/eco
 	@echo "ECO: $(TOP) from $(ECO_START)"
@@ -288,7 +294,7 @@ groute: $(BUILD)/cts.odb
 FINISH_INPUTS := $(BUILD)/routed.odb flow/finish.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/finish: $(BUILD)/routed.odb FORCE
-	@$(call update_stamp,$(FINISH_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE))
+	@$(call update_stamp,$(FINISH_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 $(BUILD)/final.odb: $(STAMPS)/finish
 	@echo "final database: $(TOP)"
@@ -313,7 +319,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 VIEWS_INPUTS := $(BUILD)/final.odb flow/views.tcl scripts/edit_abstract.tcl $(LAYOUT_SESSION)
 
 $(STAMPS)/views: $(BUILD)/final.odb FORCE
-	@$(call update_stamp,$(VIEWS_INPUTS),$(FAST_LIBS) $(TYPICAL_LIBS))
+	@$(call update_stamp,$(VIEWS_INPUTS),$(FAST_LIBS) $(TYPICAL_LIBS) $(CORE_PERIOD_PS))
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 	@mkdir -p $(VIEWS)
@@ -435,7 +441,7 @@ ECO_DIR := build/$(ECO)
 ECO_PATCHES := $(addprefix eco/$(ECO)_,rtl.patch tb.patch design.patch)
 
 # The later stages run in a make of their own on the ECO's folders, with the routed database from the ECO stage
-eco_make = $(MAKE) --no-print-directory DESIGN=$(ECO_DIR)/design.json BUILD=$(ECO_DIR)/flow VIEWS=$(ECO_DIR)/views VERIF=$(ECO_DIR)/verif \
+eco_make = $(MAKE) --no-print-directory LEVEL=$(ECO) DESIGN=$(ECO_DIR)/design.json BUILD=$(ECO_DIR)/flow VIEWS=$(ECO_DIR)/views VERIF=$(ECO_DIR)/verif \
 	ECO_START=$(BUILD)/final.odb ECO_BASE=$(BUILD)
 
 .PHONY: eco-sources eco-synth eco eco-views eco-checks eco-equivalence eco-signoff
@@ -476,3 +482,59 @@ eco-equivalence: eco
 eco-signoff: eco
 	signoff run signoff/$(ECO).toml -j 8 --out build/signoff/$(ECO)
 	$(MAKE) eco-views eco-checks eco-equivalence
+
+# ---------------------------------------------------------------------------
+# Speed grade fte_1600: the release 1.1 function from synthesis at 625.0 ps, in the outline and pins of fte, on
+# the same scripts. Its design description is the ECO's with the grade's clock.
+# ---------------------------------------------------------------------------
+
+GRADE := fte_1600
+GRADE_PERIOD_PS := 625.0
+GRADE_DIR := build/$(GRADE)
+
+grade_make = $(MAKE) --no-print-directory LEVEL=$(GRADE) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) DESIGN=$(GRADE_DIR)/design.json \
+	BUILD=$(GRADE_DIR)/flow VIEWS=$(GRADE_DIR)/views VERIF=$(GRADE_DIR)/verif
+
+.PHONY: grade-sources grade-synth grade-place grade-groute grade grade-views grade-checks grade-equivalence grade-signoff
+
+$(GRADE_DIR)/inputs/design: $(ECO_DIR)/design.json FORCE
+	@$(call update_stamp,$(ECO_DIR)/design.json,$(GRADE_PERIOD_PS))
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/inputs/design
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["clocks"][0].update(period_ns=float(sys.argv[3]) / 1000, target_ns=float(sys.argv[3]) / 1000); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR)/design.json $@ $(GRADE_PERIOD_PS)
+
+grade-sources: $(GRADE_DIR)/design.json
+
+grade-synth: grade-sources
+	@$(grade_make) synth
+
+# Placement with its timing and floorplan check, and global route, for judging an attempt before routing
+grade-place: grade-sources
+	@$(grade_make) place check-floorplan
+
+grade-groute: grade-place
+	@$(grade_make) groute
+
+# The grade's layout to GDS, failing like the base flow on slack, markers or unrouted nets
+grade: grade-sources
+	@$(grade_make) gds
+	python3 scripts/check_stage_slack.py --stage routed $(GRADE_DIR)/flow/route.log $(GRADE_DIR)/flow/finish.log
+
+grade-views: grade
+	@$(grade_make) views views-check
+
+# The project's own checks on the grade's layout: rules, SLVT share, scan shift, clock figures, four-state reset
+grade-checks: grade
+	@$(grade_make) backend-checks clock-report
+	@$(grade_make) four-state RTL_COPY=$(ECO_DIR)/rtl
+	@$(grade_make) four-state-netlist NETLIST=$(GRADE_DIR)/flow/final.v
+
+# The grade's synthesis against the patched RTL, then its routed netlist against its synthesis
+grade-equivalence: grade
+	@$(grade_make) equivalence NETLIST=$(GRADE_DIR)/flow/final.v
+
+grade-signoff: grade
+	signoff run signoff/$(GRADE).toml -j 8 --out build/signoff/$(GRADE)
+	$(MAKE) grade-views grade-checks grade-equivalence

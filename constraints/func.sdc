@@ -2,8 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core and time-base clocks, asynchronous to each other
-create_clock -name clk -period 689.65 [get_ports clk]
+# Core and time-base clocks, asynchronous to each other. The core period comes from the level's build and
+# sign-off settings (689.65 ps for fte, 625.0 ps for the 1.6 GHz grade).
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name tb_clk -period 3200 [get_ports tb_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -37,7 +39,7 @@ set_output_delay {*}$core -max 345 $egress
 set_output_delay {*}$core -min 0 $egress
 
 # North edge, core chains
-set core_share [expr {0.4 * 689.65}]
+set core_share [expr {0.4 * $core_period}]
 set core_chains [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format {scan_in[%d]} $chain }]
 set core_chain_ends [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format {scan_out[%d]} $chain }]
 set north_inputs [get_ports [concat $core_chains scan_en test_mode]]
@@ -57,7 +59,7 @@ set_output_delay {*}$time_base -min 0 [get_ports {scan_out[16]}]
 # Reset inputs
 # Both resets assert asynchronously and release through their own synchronizers, so each is bounded by one period
 # of the clock that it resets and has no hold check.
-set_max_delay -ignore_clock_latency 689.65 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 3200 -from [get_ports tb_rst_n]
 set_false_path -hold -from [get_ports tb_rst_n]
@@ -66,7 +68,7 @@ set_false_path -hold -from [get_ports tb_rst_n]
 # The request crosses into clk through three synchronizer stages and the acknowledge returns through two, so each
 # is bounded by one period of its destination clock and has no hold check.
 set request [get_cells -regexp {u_snapshot_sync\.request(\$.*)?}]
-set_max_delay -ignore_clock_latency 689.65 -from $request -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from $request -to [get_clocks clk]
 set_false_path -hold -from $request -to [get_clocks clk]
 set acknowledge [get_cells -regexp {u_snapshot_sync\.request_seen(\$.*)?}]
 set_max_delay -ignore_clock_latency 3200 -from $acknowledge -to [get_clocks tb_clk]

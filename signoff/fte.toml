@@ -12,6 +12,7 @@ gds = "$layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "689.65" }
 
 [[mode]]
 name = "shift"
