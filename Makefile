@@ -64,7 +64,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	@grep -A12 "^Floorplan summary" $(BUILD)/floorplan.log
 
 # Placement: global placement, scan stitch, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/floorplan.odb flow/kit.mk constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/place.tcl \
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/kit.mk constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/place.tcl flow/placement_clock.tcl \
 	flow/scan_stitch.tcl flow/rules.tcl flow/report_timing.tcl flow/parasitics.tcl tools/tools.mk
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE

@@ -9,6 +9,7 @@ foreach library $::env(FLOW_LIBS) {
 }
 read_db $results/floorplan.odb
 read_sdc constraints/func.sdc
+source flow/placement_clock.tcl
 source flow/parasitics.tcl
 set_dont_use $::env(FLOW_LAYOUT_DONT_USE)
 source flow/rules.tcl

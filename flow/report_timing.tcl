@@ -10,6 +10,7 @@ foreach library $::env(FLOW_LIBS) {
 }
 read_db $results/placed.odb
 read_sdc constraints/$mode.sdc
+if {$mode eq "func"} { source flow/placement_clock.tcl }
 source flow/parasitics.tcl
 estimate_parasitics -placement
 

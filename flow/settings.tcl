@@ -50,3 +50,9 @@ set supply_layers {M8 M9}
 set tap_distance 25
 set place_density 0.66
 set scan_chains_core 16
+
+# Placement timing before the tree, by level: the setup uncertainty on clk in ps (0 keeps the constraints' own)
+# and the early tap's lead at the macros' clock pins in ps. The 1.45 GHz levels were closed without them.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "fte"}]
+set placement_setup_uncertainty [dict get {fte 0 fte_eco1 0 fte_1600 60} $level]
+set placement_macro_lead [dict get {fte 0 fte_eco1 0 fte_1600 60} $level]
