@@ -116,10 +116,12 @@ EQUIVALENCE_LAYOUT_DIR = $(EQUIVALENCE_ROOT)/layout_equivalence_$(notdir $(basen
 # Reset from an all-unknown start, on the RTL (or a changed copy of it in RTL_COPY) or on a netlist
 four-state:
 	python3 scripts/four_state_reset.py --simulator '$(SIMULATE_FOUR_STATE)' --seed $(FOUR_STATE_SEED) \
+		--clk-period $(CORE_PERIOD_PS) \
 		$(if $(RTL_COPY),--rtl-dir $(RTL_COPY) --out $(VERIF)/four_state_$(notdir $(RTL_COPY)),--out $(VERIF)/four_state_rtl)
 
 four-state-netlist: $(NETLIST)
 	python3 scripts/four_state_reset.py --simulator '$(SIMULATE_FOUR_STATE)' --seed $(FOUR_STATE_SEED) \
+		--clk-period $(CORE_PERIOD_PS) \
 		--netlist $(NETLIST) --cell-models $(CELL_MODELS) --out $(VERIF)/four_state_$(notdir $(basename $(NETLIST)))
 
 # Netlist against the RTL. Each check must run in the real folder behind the build link, with its inputs one
@@ -188,13 +190,21 @@ formal:
 
 .PHONY: test ci-flow
 
-# Lock, design description, bench runs, coverage and mutants, then the ECO's bench on the patched copies
-test: eco-sources
+# Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, and the
+# same at the grade's clock
+test: eco-sources grade-sources
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
+	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 4 --out build/signoff/$(GRADE).test
 
-# The flow at full size to GDS, with the checks on its layout and netlists
-ci-flow: place
+# The base flow with the ECO, and the grade's flow, side by side at full size, each with its checks
+ci-flow: eco-sources grade-sources
+	$(MAKE) -j 2 --output-sync=recurse ci-base ci-grade
+
+.PHONY: ci-base ci-grade
+
+# The base flow to GDS, with the checks on its layout and netlists, then the ECO
+ci-base: place
 	python3 scripts/check_stage_slack.py --stage placed $(BUILD)/timing_func.log $(BUILD)/timing_shift.log
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -206,6 +216,15 @@ ci-flow: place
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	$(MAKE) formal
 	$(MAKE) eco-equivalence
+
+# The grade's flow to GDS: floorplan check, early check, routed slack and markers, its own checks and both proofs.
+# Its placement is timed with the tree's uncertainty added, a figure to judge by, so the slack check starts at
+# the routed stage.
+ci-grade: grade-place
+	@$(grade_make) early
+	$(MAKE) grade
+	@$(grade_make) backend-checks
+	$(MAKE) grade-equivalence
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
@@ -430,6 +449,7 @@ signoff: gds views
 	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
 	signoff run signoff/fte.toml -j 8
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # ---------------------------------------------------------------------------
 # Functional ECO 1 on the routed 1.0 database: patched copies of the RTL, bench and design description, the

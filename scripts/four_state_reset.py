@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--cell-models", help="folder of the kit's cell models, for a netlist")
     parser.add_argument("--rtl-dir", help="folder holding a changed copy of every RTL file")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--clk-period", type=float, help="core clock period in ps, rounded to whole ps")
     args = parser.parse_args()
 
     out_dir = Path(args.out).resolve()
@@ -135,7 +136,8 @@ def main():
         print(f"four-state: RTL from {args.rtl_dir or 'rtl'}", flush=True)
     files.append(BENCH)
     file_list = out_dir / "files.f"
-    file_list.write_text("".join(f"{path}\n" for path in files))
+    defines = [f"+define+CLK_PERIOD_PS={round(args.clk_period)}\n"] if args.clk_period else []
+    file_list.write_text("".join(defines) + "".join(f"{path}\n" for path in files))
 
     # run the bench
     command = args.simulator.format(top=BENCH_TOP, seed=args.seed, files=shlex.quote(str(file_list)))

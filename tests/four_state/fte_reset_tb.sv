@@ -9,7 +9,12 @@ module fte_reset_tb;
     localparam int SLOT_WIDTH = 6;
     localparam int CHAINS = 17;
 
+    // The core period in whole ps comes from the check's file list, 690 when it names none
+`ifdef CLK_PERIOD_PS
+    localparam int CLK_PERIOD = `CLK_PERIOD_PS;
+`else
     localparam int CLK_PERIOD = 690;
+`endif
     localparam int TB_CLK_PERIOD = 3200;
 
     localparam int CORE_RESET_CYCLES = 8;
