@@ -391,6 +391,20 @@ picture: $(BUILD)/final.gds
 	python3 scripts/layout_picture.py $(BUILD)/final.def $(BUILD)/layout.png --macro $(word 1,$(notdir $(basename $(MACRO_LEFS)))) \
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
+# Worst setup path of each endpoint of the final layout at the slow corner, and their register groups. Give
+# CORE_PERIOD_PS to time a layout at another period.
+.PHONY: paths
+PATHS_SLACK_MAX ?= 80
+PATHS_IDEAL ?= 0
+paths_name = paths_$(CORE_PERIOD_PS)$(if $(filter 1,$(PATHS_IDEAL)),_ideal)
+
+paths:
+	@test -f $(BUILD)/final.odb || { echo "paths: no final database in $(BUILD)"; exit 1; }
+	PATHS_DATABASE=$(BUILD)/final.odb PATHS_SPEF=$(BUILD)/final.spef PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_IDEAL=$(PATHS_IDEAL) \
+		PATHS_OUT=$(BUILD)/$(paths_name).tsv $(LAYOUT) scripts/path_groups.tcl > $(BUILD)/$(paths_name).log 2>&1 || \
+		{ tail -20 $(BUILD)/$(paths_name).log; exit 1; }
+	python3 scripts/path_summary.py $(BUILD)/$(paths_name).tsv --top 20
+
 # Clock figures of the final layout, each corner alone in its session: insertion delay, skew, the spread of the
 # port registers and the macros' lead
 .PHONY: clock-report

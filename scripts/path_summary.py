@@ -27,11 +27,45 @@ def register_group(pin):
     return f"{unit} {register}"
 
 
+def read_table(path):
+    ends = {}
+    with open(path) as table:
+        if table.readline().rstrip("\n").split("\t")[:4] != ["slack", "arrival", "start", "end"]:
+            sys.exit(f"path summary: {path} has no endpoint table header")
+        for line in table:
+            slack, _, start, end = line.rstrip("\n").split("\t")
+            ends[end] = (float(slack), start)
+    return ends
+
+
+def clock_loss(propagated_path, ideal_path):
+    """Slack lost to the built tree on register-to-register ends, macros and clock gates left out."""
+    propagated = read_table(propagated_path)
+    ideal = read_table(ideal_path)
+    losses = []
+    for end, (slack, start) in ideal.items():
+        if end not in propagated or propagated[end][1] != start:
+            continue
+        if "/" not in start or "/" not in end or start.endswith("/read"):
+            continue
+        if any(register_group(pin).endswith(("macro", "macro read")) or "u_gate" in pin for pin in (start, end)):
+            continue
+        losses.append(slack - propagated[end][0])
+    if not losses:
+        sys.exit("path summary: no register-to-register end in both tables")
+    losses.sort()
+    count = len(losses)
+    print(f"clock loss: {count} ends, mean {sum(losses) / count:.1f} ps, 90th percentile "
+          f"{losses[int(0.9 * count)]:.1f} ps, most {losses[-1]:.1f} ps, least {losses[0]:.1f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("paths", help="endpoint table of scripts/path_groups.tcl")
     parser.add_argument("--slack", type=float, default=0.0, help="count endpoints below this slack in ps")
     parser.add_argument("--top", type=int, default=25, help="groups to print")
+    parser.add_argument("--ideal", help="the same layout's table with ideal clocks: prints the clock loss of the "
+                        "register-to-register endpoints that both tables list with the same startpoint")
     arguments = parser.parse_args()
 
     groups = defaultdict(lambda: [0, 0.0, None, 0])
@@ -54,6 +88,9 @@ def main():
             if slack < arguments.slack:
                 entry[0] += 1
                 entry[1] += slack - arguments.slack
+
+    if arguments.ideal:
+        clock_loss(arguments.paths, arguments.ideal)
 
     print(f"path summary: {rows} endpoints, {len(groups)} groups, counted below {arguments.slack:.1f} ps")
     print(f"{'worst':>8} {'below':>6} {'total':>9} {'listed':>6}  group")
