@@ -163,6 +163,51 @@ ECO 1
 
 ECO 1 changes one firmware rule and nothing at the pins: the ports, pin places, clock figures, port budgets, supply hookup and reserved tracks stay those of release 1.0, and the ECO's own hand-off views are written from its layout (``make eco-views``, under ``build/fte_eco1/views``). With it, a client that has been written to generate stays handled until the next core reset, so a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. Release 1.1 is the 1.0 layout with ECO 1. Firmware for a block of release 1.0 must keep the 1.0 rule that Interface of the FlexE client test engine states under Mode changes.
 
+Speed grade fte_1600
+--------------------
+
+The grade ``fte_1600`` is the function of release 1.1 closed at 1.6 GHz (625.0 ps), and it is released as 1.2. It keeps the outline, the pins, their layers and their order, the supply straps and the reserved M7 tracks of ``fte``: every one of the 635 pins of its final DEF stands where release 1.0 has it, on the same layer and with the same shape, so the grade drops into the same floorplan slot, and no pin moved. The firmware rule is that of release 1.1. The grade's views are written from its own layout (``make grade-views``, under ``build/fte_1600/views``), and they are what differs between the grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``fte`` and ``fte_eco1`` (1.0, 1.1)
+     - ``fte_1600`` (1.2)
+   * - ``clk`` in ``func``
+     - 1.45 GHz (689.65 ps)
+     - 1.6 GHz (625.0 ps)
+   * - ``ing_*``: the block's share after 275 ps
+     - 414.65 ps
+     - 350.0 ps
+   * - ``egr_*``: outputs valid by
+     - 344.65 ps
+     - 280.0 ps
+   * - north ports in ``func``: 40% of the period
+     - 275.9 ps
+     - 250.0 ps
+   * - insertion delay at SS, mean, and skew
+     - 288.0 ps, 18.8 ps (1.0)
+     - 298.9 ps, 18.5 ps
+   * - insertion delay at FF, mean, and skew
+     - 171.7 ps, 13.2 ps (1.0)
+     - 177.4 ps, 11.5 ps
+   * - macro lead at FF, least
+     - 37.9 ps (1.0)
+     - 48.7 ps
+   * - power in the sign-off check (typical, sustained workload)
+     - 280.5 mW (1.1)
+     - 307.8 mW
+   * - static drop, VDD and VSS
+     - 1.42% (1.1)
+     - 1.61%, 1.31%
+   * - logic cells, SLVT share
+     - 61,863, 19.5% (1.0)
+     - 63,733, 26.3%
+
+Scan shift, the time base and the resets are as in ``fte``: the reset lengths are given in cycles, so at 1.6 GHz ``rst_n`` must be held low for at least 8 cycles of 625 ps. The chains hold 692 or 693 flops on ``clk`` and 3 on ``tb_clk``, as in release 1.1. The grade draws more power than ``fte`` at the same activity a cycle, since its clock is 10% faster and it has more SLVT cells, so give its slot the grade's figures.
+
 Estimates
 ---------
 

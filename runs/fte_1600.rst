@@ -86,3 +86,77 @@ Attempt 1 meets setup by 2.5 ps more than the trial in the flow, and hold stays 
         21.2      0       0.0     75  u_column s6 -> u_column s6
 
 Every group of the plan's table now meets 625 ps, and the egress valid bits meet it with no fix of their own.
+
+Sign-off of attempt 1
+---------------------
+
+``signoff run signoff/fte_1600.toml -j 8`` on the layout of attempt 1 (run 21, in ``build/fte_1600`` at commit 299523b) passed 28 checks and failed only ``record``, because ``runs/signoff.csv`` had no row for the level yet; five checks had nothing to judge (frozen, antenna, rebuilt, levels, faults). Its figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit or goal
+     - Run 21
+   * - setup at SS, func (worst path)
+     - at least 0
+     - +23.1 ps (``u_lookup.s5_blocks[856]`` to ``g_column[3].u_column.s6_context[34]``)
+   * - egress output setup at SS
+     - at least 0
+     - +61.2 ps (``egr_valid[0]``)
+   * - hold at FF, both modes
+     - at least 0
+     - +7.3 ps
+   * - scan shift setup at SS
+     - at least 0
+     - +2.74 ns
+   * - slew and capacitance, every corner and mode
+     - Liberty and SDC limits
+     - 0 pins over
+   * - throughput and latency of the workload at 0.625 ns
+     - at least 409.4 Gb/s, at most 11 cycles
+     - 409.6 Gb/s, 11 cycles
+   * - power, typical corner, workload
+     - (none)
+     - 307.8 mW
+   * - static drop, VDD and VSS
+     - at most 2%
+     - 1.61% (11.2 mV), 1.31% (9.2 mV)
+   * - clock skew, port skew
+     - (the command's limits)
+     - 17.1 ps, 9.7 ps
+   * - utilization, die area
+     - at most 25,088 um²
+     - 65.0%, 25,088 um²
+
+Two notes of the run bear on the grade. The ``rtl`` check passed, but 24 of its 37,031 compare points (the checkers' ``s7_bit_errors`` bits) rest on 20,000 random cycles, not a proof, since repair rebuilt the error count's logic. The project's second equivalence proof covers them: the routed netlist is proven equal to the synthesized one register by register (exit 0), and the synthesized one to the patched RTL (exit 0). The mutants check has the same two survivors as releases 1.0 and 1.1 (19 and 31, ``mutant_survivors.rst``).
+
+The project's own checks on the same layout (``make grade-checks grade-equivalence grade-views`` and ``make check-floorplan`` with the grade's settings) passed: the rules report, SLVT 26.3% of 63,733 logic cells, the scan shift through all 17 chains (11,084 flops, core chains of 692 and 693), the four-state reset on the patched RTL and on the routed netlist at 625 ps, both equivalence proofs (15 s and 5 s), the clock report at each corner, the abstract check and the port timing of the three Liberty views (within 2.0 ps), and the floorplan check (band 64.2% at placement). The clock report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 14 20 18
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Port registers (ps)
+     - Macro lead (ps)
+   * - slow
+     - 291.7 to 310.2, mean 298.9
+     - 18.5
+     - within 10.4
+     - 87.9 to 101.0
+   * - typical
+     - 215.8 to 228.8, mean 221.0
+     - 13.0
+     - within 7.0
+     - 63.1 to 72.5
+   * - fast
+     - 171.9 to 183.4, mean 177.4
+     - 11.5
+     - within 5.4
+     - 48.7 to 56.2
+
+The grade met its targets on the first attempt after the trial, so no further attempt was made. The 1.0 layout, rebuilt from the same scripts, kept its released final DEF.

@@ -197,6 +197,36 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as run 15
      - as run 15
+   * - 19
+     - speed grade trial: the 1.0 flow at 625 ps on the 1.1 function, to GDS
+     - e160205
+     - +14.1 (flow), +19.8 (sign-off slack check)
+     - 0
+     - +8.4 (FF, flow), +7.9 (sign-off)
+     - 232 tracks on 221 edges, none short
+     - 0 router
+     - 52,734 synthesized
+     - 15,856 cells and macros
+   * - 20
+     - speed grade attempt 1: placement timed with 60 ps uncertainty and the macros' lead, to GDS
+     - 299523b
+     - +16.6 (flow)
+     - 0
+     - +7.5 (FF, flow)
+     - 221 tracks on 214 edges, none short
+     - 0 router
+     - 52,734 synthesized, 63,733 logic
+     - 15,801 cells and macros
+   * - 21
+     - speed grade: whole sign-off of run 20's layout; every check but the record passes
+     - 299523b
+     - +23.1 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 20
+     - as run 20
 
 Records of the runs that decided something:
 
@@ -213,4 +243,5 @@ Records of the runs that decided something:
 - ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 16): the specification change, the new test and its failure on 1.0, the cone, every attempt, the form that closed and its sign-off.
 - ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 to 16 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
 - ``release_1_1.rst``: the release 1.1 runs (17 and 18) from a clean checkout, with the release run's verdict lines and figures.
+- ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 21): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
