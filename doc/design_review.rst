@@ -155,19 +155,19 @@ The speed grade of the plan was reviewed by one reader who had the requirements,
      - medium
      - The bench runs at the design description's clock. At 0.625 ns four blocks a cycle give 409.6 Gb/s, so a floor of 371 Gb/s would pass a grade that drops one block in twelve (375.5 Gb/s). A bench held at 0.68965 ns would be 10% off the constraints' period, which the power check rejects.
      - The goal is 409.4 Gb/s, and the grade's design description gives ``clk`` at 0.625 ns, so the workload measures throughput and power activity at the grade's clock.
-     - the grade's bench and power checks in its sign-off run
+     - the grade's bench and power checks (run 21: 409.6 Gb/s, and 307.8 mW with the workload at 0.625 ns)
    * - G2
      - medium
      - Before the tree the clocks are ideal. Placement timing leaves out the 1.1 tree's skew (20.2 ps) and up to about 28 ps of derate on the clock paths that are not shared, 30 to 49 ps in all, against the 38 ps to recover. An attempt that looks nearly met at placement can end that far negative after the tree. The egress path loses about 38 ps from placement to the tree.
      - Placement is timed and repaired with a setup uncertainty of 60 ps (40 ps for the tree, from the 1.1 layout's measured loss), the macros get their early tap's lead, and detailed routing is decided on the timing after the tree.
-     - each attempt's run record, with its timing at placement and after the tree
+     - the trial and attempt 1 in the grade's run record (runs 19 and 20): placement and the timing after the tree, before and after its repair
    * - G3
      - low
      - The 1.0 netlist starts at 62.8% in the outline, so 63% leaves 49 um² (0.5%) of growth, and a netlist synthesized at a 9.4% shorter period will grow past it.
      - The outline is kept as the footprint of the slot. The grade's starting utilization is reported, the band is held at no more than 65% at placement, and area is spent only where paths need it.
-     - the floorplan stage's summary and the floorplan check of the grade
+     - the floorplan stage's summary (63.2% at the start) and the grade's floorplan check (64.2% in the band at placement, run 20)
    * - G4
      - low
      - The limits give ``cells`` at twice the plan's 80,000, and the command lets synthesis hold 1.5 times that, about 240,000, far above what the machine signs off.
      - None: the figure follows the level's own limit, and the grade's netlist of about 52,000 cells is far below either bound.
-     - the size check of the grade's sign-off run
+     - the size check of the grade's sign-off run (run 21: 52,710 cells by the command's count)

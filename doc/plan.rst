@@ -570,7 +570,7 @@ Before the clock tree the clocks are ideal, so placement timing leaves out the t
 Outline
 ~~~~~~~
 
-The outline is that of ``fte``, which started the 1.0 netlist at 62.8% with padding. A netlist synthesized for a shorter period is larger, so the grade may start a little above 63%, and its starting utilization is reported by the floorplan stage and the floorplan check. The band between the macro rows must stay at no more than 65% at placement. Area is spent (upsizing, SLVT, buffering) only by repair on paths that need it, and repair sizes other cells down where they have slack.
+The outline is that of ``fte``, which started the 1.0 netlist at 62.8% with padding. A netlist synthesized for a shorter period is larger, so the grade may start a little above 63%, and its starting utilization is reported by the floorplan stage. The grade's netlist of 52,734 cells starts at 63.2% (runs 19 and 20), and the band held 64.2% at placement in run 20. The band between the macro rows must stay at no more than 65% at placement. Area is spent (upsizing, SLVT, buffering) only by repair on paths that need it, and repair sizes other cells down where they have slack.
 
 Verification
 ------------
