@@ -130,6 +130,8 @@ Sign-off of attempt 1
      - at most 25,088 um²
      - 65.0%, 25,088 um²
 
+``signoff run signoff/fte_1600.toml --record -j 8`` on the same layout (run 22) then gave SIGNOFF PASS (28 passed, six not applicable, the record among them) and wrote the grade's rows to ``runs/signoff.csv``. The verdict lines of both runs are in ``signoff_fte_1600_excerpt.txt``.
+
 Two notes of the run bear on the grade. The ``rtl`` check passed, but 24 of its 37,031 compare points (the checkers' ``s7_bit_errors`` bits) rest on 20,000 random cycles, not a proof, since repair rebuilt the error count's logic. The project's second equivalence proof covers them: the routed netlist is proven equal to the synthesized one register by register (exit 0), and the synthesized one to the patched RTL (exit 0). The mutants check has the same two survivors as releases 1.0 and 1.1 (19 and 31, ``mutant_survivors.rst``).
 
 The project's own checks on the same layout (``make grade-checks grade-equivalence grade-views`` and ``make check-floorplan`` with the grade's settings) passed: the rules report, SLVT 26.3% of 63,733 logic cells, the scan shift through all 17 chains (11,084 flops, core chains of 692 and 693), the four-state reset on the patched RTL and on the routed netlist at 625 ps, both equivalence proofs (15 s and 5 s), the clock report at each corner, the abstract check and the port timing of the three Liberty views (within 2.0 ps), and the floorplan check (band 64.2% at placement). The clock report:

@@ -227,6 +227,16 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as run 20
      - as run 20
+   * - 22
+     - speed grade: whole sign-off with ``--record`` on run 20's layout, SIGNOFF PASS (28 passed, six not applicable)
+     - 299523b
+     - +23.1 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 20
+     - as run 20
 
 Records of the runs that decided something:
 
@@ -243,5 +253,5 @@ Records of the runs that decided something:
 - ``fte_eco1.rst``: the functional ECO 1 on the release layout (runs 10 to 16): the specification change, the new test and its failure on 1.0, the cone, every attempt, the form that closed and its sign-off.
 - ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 to 16 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
 - ``release_1_1.rst``: the release 1.1 runs (17 and 18) from a clean checkout, with the release run's verdict lines and figures.
-- ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 21): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off.
+- ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 22): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off; ``signoff_fte_1600_excerpt.txt`` holds the verdict lines of runs 21 and 22.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.

@@ -14,6 +14,21 @@ fte,setup_slack_ns,0.028036
 fte,synth_cells,52103
 fte,timed_endpoints,49103
 fte,wire_length_um,636277
+fte_1600,bench_latency_cycles,11
+fte_1600,bench_throughput_gbps,409.6
+fte_1600,cell_area_um2,10035.9
+fte_1600,core_area_um2,24317.2
+fte_1600,die_area_um2,25088
+fte_1600,excepted_endpoints,56
+fte_1600,exceptions,20
+fte_1600,hold_slack_ns,0.007301
+fte_1600,max_delays_ns,8.825
+fte_1600,period_ns,0.625
+fte_1600,power_mw,307.754
+fte_1600,setup_slack_ns,0.023139
+fte_1600,synth_cells,52710
+fte_1600,timed_endpoints,49593
+fte_1600,wire_length_um,645234
 fte_eco1,bench_latency_cycles,11
 fte_eco1,bench_throughput_gbps,371.2
 fte_eco1,cell_area_um2,9781.93
