@@ -496,7 +496,7 @@ The grade ``fte_1600`` is the function of release 1.1 (the RTL with ``eco/fte_ec
 Budgets at 625 ps
 ~~~~~~~~~~~~~~~~~
 
-The table takes each path of Budgets, with its derated estimate, against 625 ps, and against the paths of the 1.1 layout timed at 625 ps. Those figures are the worst setup slack of the path's register group on the routed ECO 1 database at the slow corner, with its own clock tree and extracted parasitics (``scripts/path_groups.tcl`` and ``scripts/path_summary.py``, in the run record of the speed grade). The 1.1 layout meets 689.65 ps by +26.3 ps, so at 625 ps its worst path misses by about 38 ps, and by 45.9 ps in this analysis.
+The table takes each path of Budgets, with its derated estimate, against 625 ps, and against the paths of the 1.1 layout timed at 625 ps. Those figures are the worst setup slack of the path's register group on the routed ECO 1 database at the slow corner, with its own clock tree and extracted parasitics (``make paths``, which runs ``scripts/path_groups.tcl`` and ``scripts/path_summary.py``, in the run record of the speed grade). The 1.1 layout meets 689.65 ps by +26.3 ps, so at 625 ps its worst path misses by about 38 ps, and by 45.9 ps in this analysis.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +580,7 @@ The self-checking testbench is written from Interface of the FlexE client test e
 ====================== ==================================================================================================================
 Run                    What it covers
 ====================== ==================================================================================================================
-``workload``           Sustained traffic over all 60 slots with pass, check and generate clients. It measures the throughput (four blocks a cycle, 371.2 Gb/s of payload at 1.45 GHz) and the 11-cycle latency of all blocks, checks that each tested lane finds a column at four columns, covers overflow at fewer (R3), and gives the activity for the power analysis.
+``workload``           Sustained traffic over all 60 slots with pass, check and generate clients. It measures the throughput (four blocks a cycle, 371.2 Gb/s of payload at 1.45 GHz and 409.6 Gb/s in the grade's runs at 1.6 GHz) and the 11-cycle latency of all blocks, checks that each tested lane finds a column at four columns, covers overflow at fewer (R3), and gives the activity for the power analysis.
 ``config_race``        Configuration races: a client table write for a client with blocks in the same cycle, in the next cycle and in flight at distances 1 to 4, a write that lands while the client's blocks are between stages 2 and 3, and two writes in one cycle (R1, S1, S5).
 ``mode_change``        Rate ramps and mode changes in mid-frame, with all egress frames whole and the PRBS31 sequence unbroken (R5, S2 to S4).
 ``checker_errors``     Bit errors injected at known positions, back-to-back blocks of one client included, with exact counts and lock transitions (R6).
