@@ -491,7 +491,7 @@ Figure              Bound  Reason
 Speed grade fte_1600
 --------------------
 
-The grade ``fte_1600`` is the function of release 1.1 (the RTL with ``eco/fte_eco1_rtl.patch``) closed at 1.6 GHz, a core period of 625.0 ps, at the same corners, derates and uncertainties. It keeps the 224 x 112 um outline, the pin sides and the pin order of ``fte``, so that it drops into the block's floorplan slot, and it is built from synthesis on the patched copies, not by an ECO. Its build folder is ``build/fte_1600``, and it runs on the same scripts as ``fte``. The core period is one setting, ``CORE_PERIOD_PS`` (689.65 for ``fte`` and ``fte_eco1``, 625.0 for the grade), which the functional constraints read for the clock, the north ports' 40% share and the bounds of the reset and the snapshot request. The grade's design description is the ECO's with ``clk`` at 0.625 ns, so every bench run is made at the grade's clock. Four blocks a cycle then give 409.6 Gb/s, and the workload's activity is that of the grade.
+The grade ``fte_1600`` is the function of release 1.1 (the RTL with ``eco/fte_eco1_rtl.patch``) closed at 1.6 GHz, a core period of 625.0 ps, at the same corners, derates and uncertainties. It keeps the 224 x 112 um outline, the pin sides and the pin order of ``fte``, so that it drops into the block's floorplan slot, and it is built from synthesis on the patched copies, not by an ECO. Its build folder is ``build/fte_1600``, and it runs on the same scripts as ``fte``, so its floorplan, macro placement, power grid and clock structure are those of ``fte``, and only the timing of its placement differs (Placement timing below). The core period is one setting, ``CORE_PERIOD_PS`` (689.65 for ``fte`` and ``fte_eco1``, 625.0 for the grade), which the functional constraints read for the clock, the north ports' 40% share and the bounds of the reset and the snapshot request. The grade's design description is the ECO's with ``clk`` at 0.625 ns, so every bench run is made at the grade's clock. Four blocks a cycle then give 409.6 Gb/s, and the workload's activity is that of the grade.
 
 Budgets at 625 ps
 ~~~~~~~~~~~~~~~~~
