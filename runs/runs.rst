@@ -237,6 +237,26 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as run 20
      - as run 20
+   * - 23
+     - release 1.2: ``make signoff`` on a clean checkout, the 1.0 level, the ECO and the grade to GDS with their sign-offs (SIGNOFF PASS each) and every project check
+     - b5a9824
+     - +28.0 (1.0), +26.3 (ECO), +23.1 (grade)
+     - 0
+     - +7.8, +7.9, +7.3 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as runs 9, 15 and 20
+     - as runs 9, 15 and 20
+   * - 24
+     - release 1.2: ``signoff run signoff/fte_1600.toml --release``, SIGNOFF PASS (29 passed, five not applicable)
+     - b5a9824
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 20
+     - as run 20
 
 Records of the runs that decided something:
 
@@ -254,4 +274,5 @@ Records of the runs that decided something:
 - ``signoff_fte_eco1_excerpt.txt``: the verdict lines of the ECO's sign-off runs 13 to 16 (run 13's power and drop errors came from the naming mismatch fixed in 4dc96d8).
 - ``release_1_1.rst``: the release 1.1 runs (17 and 18) from a clean checkout, with the release run's verdict lines and figures.
 - ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 22): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off; ``signoff_fte_1600_excerpt.txt`` holds the verdict lines of runs 21 and 22.
+- ``release_1_2.rst``: the release 1.2 runs (23 and 24) from a clean checkout, with the release run's verdict lines and figures, and ``rules_report_release_1_2.txt``, the rules report of the grade's layout.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
