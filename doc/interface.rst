@@ -3,7 +3,7 @@ Interface of the FlexE client test engine
 
 The engine sits inline in one direction of one FlexE group. Every ``clk`` cycle it takes up to four 66b blocks on the west edge and returns them, or blocks that replace them, on the east edge exactly 11 cycles later, in the same lanes, slots and calendars. For each of 64 clients it passes the blocks, checks a received PRBS31 test stream, or replaces the blocks with generated test frames. You configure it and read its counters with command blocks on the local management client, which are answered in place.
 
-This document gives everything that is seen at the ports and in the registers that commands reach, fully enough to verify the engine from. The parameter ``COLUMNS`` is 4 in the delivered design.
+This document gives everything that is seen at the ports and in the registers that commands reach, fully enough to verify the engine from. The parameter ``COLUMNS`` is 4 in ``fte``, its ECO ``fte_eco1`` and its speed grade ``fte_1600``, and 2 in the derivative ``fte_c2``. Everything below holds for both settings, apart from what Two test columns gives for ``fte_c2``.
 
 Ports
 -----
@@ -348,3 +348,88 @@ Test mode
 ---------
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and every clock gate is open while ``scan_en`` is 1. In normal operation hold both at 0.
+
+Two test columns
+----------------
+
+The derivative ``fte_c2`` is the engine of release 1.1 built with two test columns. Every block still passes at four a cycle with the 11-cycle latency, but at most two blocks a cycle can be generated or checked, which is 2 x 1.45 G blocks/s or 185.6 Gb/s of payload under test. The ports, commands and counters are those of the sections above, with the additions below. The status read returns 2 in bits 7:0.
+
+Tested lanes and their class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a copy of its client's generated bit, which is set by a client table write to generate and cleared only by a core reset. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generated copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class.
+
+A client that has been written to generate stays handled and in the generate class until the next core reset, even while its mode is pass or check. Its lanes keep taking a column and count toward the bound below.
+
+Columns and the overflow register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cycle the engine serves the tested lanes in this order:
+
+1. the lanes that wait in the overflow register, in their own order,
+2. this cycle's generate-class lanes, in lane order,
+3. this cycle's check-class lanes, in lane order.
+
+The first two lanes in this order are served in this cycle. The next two wait in the overflow register and are served first in the next cycle, so a waiting lane always finds a column. Every later lane is dropped from test.
+
+A waiting lane leaves on the east edge in its own lane exactly 11 cycles after it was presented, like every other block. Its client, its tested status and its class come from its own cycle's calendar lookup, so a calendar switch on ``ing_cal`` or a calendar write in the next cycle does not change them. In every other respect it is handled as a block presented in the next cycle, ahead of that cycle's blocks:
+
+- it takes the client's mode, rate and length from the client table as the blocks of the next cycle see it, so a client table write presented in the lane's own cycle applies to it (see Command timing),
+- it takes a pending initialization mark of its client, and then starts from the initial context together with the client's other blocks of that cycle,
+- its counts go to the statistics interval of the cycle in which it is served.
+
+The blocks of one client are generated and checked in the order in which they were presented (cycle, then lane), whether or not some of them waited. The generator sends the next blocks of the client's frame and PRBS31 sequence in that order, and the checker's history passes from each data block to the next in that order. A clean test stream therefore gives no bit errors and keeps its lock whatever its lanes waited.
+
+Dropped lanes
+~~~~~~~~~~~~~
+
+A dropped lane is not seen by the generator or the checker, so the client's context does not advance for it, and it is not counted in the statistics. It is counted in the overflow count.
+
+============================= ========================================================================================
+Dropped lane                  What leaves on the east edge
+============================= ========================================================================================
+generate class                an error block: header ``10``, payload ``0x3C78F1E3C78F1E1E`` (type ``0x1E`` in byte 0 and eight /E/ control codes ``0x1E``)
+check class                   the received block, unchanged
+============================= ========================================================================================
+
+The generator goes on with the client's next served block, which carries the block that the dropped lane would have carried. The generated frame then holds the error block in place of the dropped block and is otherwise whole, and the PRBS31 sequence has no gap.
+
+A dropped lane marks its client for a checker restart. The first lane of the client presented in a later cycle takes the mark, whether it is served at once or waits. If that lane is checked, the checker restarts before it with an empty history and unlocked, as when it enters check mode, so no error is counted for the missing block. The client's lanes presented before the dropped one keep their history. A lane that takes the mark and is itself dropped marks the client again. A mark taken by a lane that is generated or passed has no effect.
+
+No lane is dropped while every run of ``k`` consecutive cycles (``k`` of 1 or more) carries at most ``2k + 2`` tested lanes. In particular, two tested lanes in every cycle are never dropped. A client on adjacent calendar slots that brings three or four tested lanes in several cycles in a row can exceed the bound. For example, a 100G client on 20 adjacent slots of one calendar with four valid lanes every cycle brings four tested lanes in each of five cycles of a 15-cycle round. With no other tested client, it loses 2 lanes in each of the second to fifth cycles of the run, 8 of its 20 blocks a round. The same client on every third slot brings at most two tested lanes a cycle and loses none.
+
+Overflow count
+~~~~~~~~~~~~~~
+
+The overflow count holds the number of tested lanes dropped since the last overflow read or core reset. It is 16 bits wide and saturates at 65,535. It is read, and cleared, with a command that only ``fte_c2`` accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - Opcode
+     - Command
+     - Index
+     - Data
+   * - 0x07
+     - overflow read
+     - unused
+     - bits 15:0 the overflow count, other bits 0; the count is cleared
+
+An overflow read presented in cycle ``t`` returns the lanes dropped that were presented before cycle ``t``. Lanes presented in cycle ``t`` and later that are dropped count after the clear. Only the first overflow read of a cycle, in lane order, is answered. Every later one in that cycle is answered busy (0x81) and leaves the count as it is. The other engines refuse opcode 0x07 (0x83).
+
+Waiting lanes and other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ===============================================================================================
+Event while a lane waits            Outcome for the waiting lane
+=================================== ===============================================================================================
+client table write to its client    applies to it if the write was presented in the lane's own cycle or earlier (see above)
+mode change of its client           it is handled with the mode change rules as the client's first block of the next cycle
+initialization mark of its client   it takes the mark and starts from the initial context with the client's blocks of that cycle
+calendar switch or calendar write   none: its client comes from its own cycle's lookup
+core reset (``rst_n``)              it is lost with the lane pipeline and leaves no block; the overflow register, the overflow count and the restart marks are cleared
+management block in the next cycle  none: management lanes are never tested, never wait and are never dropped, and their responses are as in the sections above
+counter read in the next cycle      none: counter reads return the frozen interval
+snapshot in the next cycle          its counts go to the interval of the cycle in which it is served
+=================================== ===============================================================================================
