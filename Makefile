@@ -190,18 +190,20 @@ formal:
 
 .PHONY: test ci-flow
 
-# Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, and the
-# same at the grade's clock
-test: eco-sources grade-sources
+# Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, the
+# same at the grade's clock, and the derivative's bench
+test: eco-sources grade-sources c2-sources
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 4 --out build/signoff/$(GRADE).test
+	signoff run signoff/$(C2).toml --only lock,design,bench -j 4 --out build/signoff/$(C2).test
 
-# The base flow with the ECO, and the grade's flow, side by side at full size, each with its checks
-ci-flow: eco-sources grade-sources
-	$(MAKE) -j 2 --output-sync=recurse ci-base ci-grade
+# The base flow with the ECO, the grade's flow and the derivative's flow, side by side at full size, each with
+# its checks
+ci-flow: eco-sources grade-sources c2-sources
+	$(MAKE) -j 3 --output-sync=recurse ci-base ci-grade ci-c2
 
-.PHONY: ci-base ci-grade
+.PHONY: ci-base ci-grade ci-c2
 
 # The base flow to GDS, with the checks on its layout and netlists, then the ECO
 ci-base: place
@@ -225,6 +227,14 @@ ci-grade: grade-place
 	$(MAKE) grade
 	@$(grade_make) backend-checks
 	$(MAKE) grade-equivalence
+
+# The derivative's flow to GDS: floorplan check, early check, routed slack and markers, its own checks and both
+# proofs
+ci-c2: c2-place
+	@$(c2_make) early
+	$(MAKE) c2
+	@$(c2_make) backend-checks
+	$(MAKE) c2-equivalence
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
@@ -464,6 +474,7 @@ signoff: gds views
 	signoff run signoff/fte.toml -j 8
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) c2-signoff
 
 # ---------------------------------------------------------------------------
 # Functional ECO 1 on the routed 1.0 database: patched copies of the RTL, bench and design description, the
@@ -572,3 +583,65 @@ grade-equivalence: grade
 grade-signoff: grade
 	signoff run signoff/$(GRADE).toml -j 8 --out build/signoff/$(GRADE)
 	$(MAKE) grade-views grade-checks grade-equivalence
+
+# ---------------------------------------------------------------------------
+# Derivative fte_c2: the release 1.1 function at two test columns with the overflow path, from synthesis, in an
+# outline of its own with the ports, pin sides and pin order of fte. Its sources are the ECO's patched copies
+# with the derivative's patches applied.
+# ---------------------------------------------------------------------------
+
+C2 := fte_c2
+C2_DIR := build/$(C2)
+C2_PATCHES := $(sort $(wildcard derivative/$(C2)_*.patch))
+
+c2_make = $(MAKE) --no-print-directory LEVEL=$(C2) DESIGN=$(C2_DIR)/design.json BUILD=$(C2_DIR)/flow VIEWS=$(C2_DIR)/views VERIF=$(C2_DIR)/verif
+
+.PHONY: c2-sources c2-synth c2-place c2-groute c2 c2-views c2-checks c2-equivalence c2-signoff
+
+# The copy's inputs are those of the ECO's copy and the derivative's patches
+$(C2_DIR)/inputs/sources: FORCE
+	@$(call update_stamp,$(sort $(RTL) $(shell find tb -type f)) design.json $(ECO_PATCHES) $(C2_PATCHES),$(C2))
+
+# Point the copy's design description at the copy's own files once the patches are in, since it comes from the
+# ECO's description
+$(C2_DIR)/design.json: $(C2_DIR)/inputs/sources $(ECO_DIR)/design.json
+	@echo "derivative sources: $(C2)"
+	rm -rf $(C2_DIR)/rtl $(C2_DIR)/tb $(C2_DIR)/design.json
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/design.json $(C2_DIR)/
+	for patch in $(C2_PATCHES); do patch -p1 -s -d $(C2_DIR) < $$patch || exit 1; done
+	sed -i 's#"$(ECO_DIR)/#"$(C2_DIR)/#g' $(C2_DIR)/design.json
+
+c2-sources: $(C2_DIR)/design.json
+
+c2-synth: c2-sources
+	@$(c2_make) synth
+
+# Placement with its timing and floorplan check, and global route, for judging the floorplan before routing
+c2-place: c2-sources
+	@$(c2_make) place check-floorplan
+
+c2-groute: c2-place
+	@$(c2_make) groute
+
+# The derivative's layout to GDS, failing on routed slack, router markers or unrouted nets that signoff/pending
+# does not list under the stage c2_routed
+c2: c2-sources
+	@$(c2_make) gds
+	python3 scripts/check_stage_slack.py --stage c2_routed $(C2_DIR)/flow/route.log $(C2_DIR)/flow/finish.log
+
+c2-views: c2
+	@$(c2_make) views views-check
+
+# The project's own checks on the derivative's layout: rules, SLVT share, scan shift, clock figures, four-state reset
+c2-checks: c2
+	@$(c2_make) backend-checks clock-report
+	@$(c2_make) four-state RTL_COPY=$(C2_DIR)/rtl
+	@$(c2_make) four-state-netlist NETLIST=$(C2_DIR)/flow/final.v
+
+# The derivative's synthesis against its patched RTL, then its routed netlist against its synthesis
+c2-equivalence: c2
+	@$(c2_make) equivalence NETLIST=$(C2_DIR)/flow/final.v
+
+c2-signoff: c2
+	signoff run signoff/$(C2).toml -j 8 --out build/signoff/$(C2)
+	$(MAKE) c2-views c2-checks c2-equivalence

@@ -68,3 +68,12 @@ puts [format "  standard cells   %.1f um2, padding %.1f um2" $cell_area $padded_
 puts [format "  macros           %.1f um2" $macro_area]
 puts [format "  utilization      %.1f %% with padding (target %.0f %%)" \
     [expr {100 * ($cell_area + $padded_area + $macro_area) / $core_area}] [expr {100 * $utilization_target}]]
+
+# Give the 2:1 outline that this netlist asks for at the target, with the height in whole rows and the width in
+# whole sites. The taps follow the outline, so the figure settles after one more floorplan.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set needed_core [expr {($cell_area + $padded_area + $macro_area) / $utilization_target}]
+set needed_height [expr {(6 * $core_margin + sqrt(4 * $core_margin * $core_margin + 8 * $needed_core)) / 4}]
+set needed_height [expr {ceil($needed_height / $row_height - 1e-6) * $row_height}]
+set needed_width [expr {ceil(2 * $needed_height / $site_width - 1e-6) * $site_width}]
+puts [format "  outline at %.0f %%  %.2f x %.2f um" [expr {100 * $utilization_target}] $needed_width $needed_height]

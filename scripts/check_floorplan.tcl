@@ -34,13 +34,16 @@ if {[catch {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set level_outline [list $die_width $die_height]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
-# Outline
+# Outline: the level's own, 2:1 with the long axis west to east
 set aspect [expr {$die_width / $die_height}]
-verdict outline [expr {abs($aspect - 2.0) <= 0.02}] [format "%.2f x %.2f um, aspect %.3f, long axis %s" \
-    $die_width $die_height $aspect [expr {$die_width > $die_height ? "west-east" : "south-north"}]]
+set own_outline [expr {abs($die_width - [lindex $level_outline 0]) < 0.001 && abs($die_height - [lindex $level_outline 1]) < 0.001}]
+verdict outline [expr {abs($aspect - 2.0) <= 0.02 && $own_outline}] [format "%.2f x %.2f um, aspect %.3f, long axis %s%s" \
+    $die_width $die_height $aspect [expr {$die_width > $die_height ? "west-east" : "south-north"}] \
+    [expr {$own_outline ? "" : ", not the level's [join $level_outline { x }] um"}]]
 
 # Sort the instances
 set macros {}
@@ -54,7 +57,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Macros: count, rows and roles by name
+# Macros: count, rows and roles by name. A level of c test columns has c squared context replicas and two
+# statistics macros a column, and the north row holds the replicas that the first half of the columns read and
+# those columns' statistics.
+set columns [dict get {fte 4 fte_eco1 4 fte_1600 4 fte_c2 2} $level]
 set rows {north {} south {}}
 set role_faults {}
 foreach inst $macros {
@@ -63,14 +69,15 @@ foreach inst $macros {
                    [microns [$box yMin]] < [microns [$core yMin]] + 1.0 ? "south" : "band"}]
     set name [$inst getName]
     if {[regexp {g_reader\\?\[(\d+)\\?\]} $name -> index] || [regexp {g_stats\\?\[(\d+)\\?\]} $name -> index]} {
-        set expected [expr {$index < 2 ? "north" : "south"}]
+        set expected [expr {$index < $columns / 2 ? "north" : "south"}]
     } else {
         set expected unknown
     }
     if {$row ne $expected} { lappend role_faults "$name in $row" }
     dict lappend rows $row $inst
 }
-verdict macro_rows [expr {[llength $macros] == 24 && ![llength $role_faults] && [llength [dict get $rows north]] == 12}] \
+set macro_count [expr {$columns * $columns + 2 * $columns}]
+verdict macro_rows [expr {[llength $macros] == $macro_count && ![llength $role_faults] && [llength [dict get $rows north]] == $macro_count / 2}] \
     "[llength $macros] macros, [llength [dict get $rows north]] north, [llength [dict get $rows south]] south[expr {[llength $role_faults] ? ", misplaced: [lrange $role_faults 0 3]" : ""}]"
 
 # Macros: facing pairs, west member pins east, channel, east member pins west
