@@ -116,7 +116,7 @@ EQUIVALENCE_LAYOUT_DIR = $(EQUIVALENCE_ROOT)/layout_equivalence_$(notdir $(basen
 # Reset from an all-unknown start, on the RTL (or a changed copy of it in RTL_COPY) or on a netlist
 four-state:
 	python3 scripts/four_state_reset.py --simulator '$(SIMULATE_FOUR_STATE)' --seed $(FOUR_STATE_SEED) \
-		--clk-period $(CORE_PERIOD_PS) \
+		--clk-period $(CORE_PERIOD_PS) --design $(DESIGN) \
 		$(if $(RTL_COPY),--rtl-dir $(RTL_COPY) --out $(VERIF)/four_state_$(notdir $(RTL_COPY)),--out $(VERIF)/four_state_rtl)
 
 four-state-netlist: $(NETLIST)

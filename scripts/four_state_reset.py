@@ -31,8 +31,8 @@ def fail(message):
     sys.exit(1)
 
 
-def rtl_files(rtl_dir):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(design_file, rtl_dir):
+    design = json.loads((ROOT / design_file).read_text())
     files = []
     for name in design["files"]:
         path = ROOT / name
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--netlist", help="netlist to simulate in place of the RTL")
     parser.add_argument("--cell-models", help="folder of the kit's cell models, for a netlist")
     parser.add_argument("--rtl-dir", help="folder holding a changed copy of every RTL file")
+    parser.add_argument("--design", default="design.json", help="design description whose file list is simulated")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--clk-period", type=float, help="core clock period in ps, rounded to whole ps")
     args = parser.parse_args()
@@ -132,7 +133,7 @@ def main():
         print(f"four-state: netlist {netlist}", flush=True)
         files = [netlist, MACRO_MODEL] + cell_wrappers(netlist, args.cell_models, out_dir)
     else:
-        files = rtl_files(args.rtl_dir)
+        files = rtl_files(args.design, args.rtl_dir)
         print(f"four-state: RTL from {args.rtl_dir or 'rtl'}", flush=True)
     files.append(BENCH)
     file_list = out_dir / "files.f"
