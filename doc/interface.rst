@@ -357,7 +357,7 @@ The derivative ``fte_c2`` is the engine of release 1.1 built with two test colum
 Tested lanes and their class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a copy of its client's generated bit, which is set by a client table write to generate and cleared only by a core reset. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generated copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class.
+A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a copy of its client's generated bit, which is set by a client table write to generate and cleared only by a core reset. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generated copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class. The generated copy takes effect like the handled copy, for blocks presented from cycle ``t+2`` on after a client table write in cycle ``t``, so a lane presented in cycle ``t+1`` after a write to generate is still in the check class.
 
 A client that has been written to generate stays handled and in the generate class until the next core reset, even while its mode is pass or check. Its lanes keep taking a column and count toward the bound below.
 
@@ -383,7 +383,7 @@ The blocks of one client are generated and checked in the order in which they we
 Dropped lanes
 ~~~~~~~~~~~~~
 
-A dropped lane is not seen by the generator or the checker, so the client's context does not advance for it, and it is not counted in the statistics. It is counted in the overflow count.
+A dropped lane is not seen by the generator or the checker, so the client's context does not advance for it, and it does not change the tracking of the incoming frame (see Mode changes). It is not counted in the statistics. It is counted in the overflow count.
 
 ============================= ========================================================================================
 Dropped lane                  What leaves on the east edge
@@ -394,7 +394,7 @@ check class                   the received block, unchanged
 
 The generator goes on with the client's next served block, which carries the block that the dropped lane would have carried. The generated frame then holds the error block in place of the dropped block and is otherwise whole, and the PRBS31 sequence has no gap.
 
-A dropped lane marks its client for a checker restart. The first lane of the client presented in a later cycle takes the mark, whether it is served at once or waits. If that lane is checked, the checker restarts before it with an empty history and unlocked, as when it enters check mode, so no error is counted for the missing block. The client's lanes presented before the dropped one keep their history. A lane that takes the mark and is itself dropped marks the client again. A mark taken by a lane that is generated or passed has no effect.
+A dropped lane marks its client for a checker restart. The first tested lane of the client presented in a later cycle takes the mark, whether it is served at once or waits. If that lane is checked, the checker restarts before it with an empty history and unlocked, as when it enters check mode, so no error is counted for the missing block. The client's lanes presented before the dropped one keep their history. A lane that takes the mark and is itself dropped marks the client again. A mark taken by a lane that is generated or passed has no effect.
 
 No lane is dropped while every run of ``k`` consecutive cycles (``k`` of 1 or more) carries at most ``2k + 2`` tested lanes. In particular, two tested lanes in every cycle are never dropped. A client on adjacent calendar slots that brings three or four tested lanes in several cycles in a row can exceed the bound. For example, a 100G client on 20 adjacent slots of one calendar with four valid lanes every cycle brings four tested lanes in each of five cycles of a 15-cycle round. With no other tested client, it loses 2 lanes in each of the second to fifth cycles of the run, 8 of its 20 blocks a round. The same client on every third slot brings at most two tested lanes a cycle and loses none.
 
