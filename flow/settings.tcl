@@ -10,8 +10,8 @@ set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "fte"}]
 
 # Outline by level: a 2:1 die, long axis west to east, sized from the level's first synthesis for 63% utilization.
 # The ECO and the grade keep the outline of fte.
-set die_width [dict get {fte 224.0 fte_eco1 224.0 fte_1600 224.0 fte_c2 171.18} $level]
-set die_height [dict get {fte 112.0 fte_eco1 112.0 fte_1600 112.0 fte_c2 85.59} $level]
+set die_width [dict get {fte 224.0 fte_eco1 224.0 fte_1600 224.0 fte_c2 167.94} $level]
+set die_height [dict get {fte 112.0 fte_eco1 112.0 fte_1600 112.0 fte_c2 83.97} $level]
 set core_margin 1.08
 set utilization_target 0.63
 set band_utilization_limit 0.65
