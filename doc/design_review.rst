@@ -171,3 +171,45 @@ The speed grade of the plan was reviewed by one reader who had the requirements,
      - The limits give ``cells`` at twice the plan's 80,000, and the command lets synthesis hold 1.5 times that, about 240,000, far above what the machine signs off.
      - None: the figure follows the level's own limit, and the grade's netlist of about 52,000 cells is far below either bound.
      - the size check of the grade's sign-off run (run 21: 52,710 cells by the command's count)
+
+Derivative fte_c2
+-----------------
+
+The derivative of the plan (two test columns with the overflow path) was reviewed by one reader who had the requirements and the whole plan with its derivative section, and who worked it through ordinary traffic, bursts, mode changes and budgets. The rows below are the faults found, with the fix that the plan and the specification now carry. The bench runs are those of the derivative's design description, named by their plusargs, and each named test also runs alone by its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - A clean 15G check client C in lanes 0 to 2 of cycle t: C0 and C1 take the columns and C2 waits. Served alone in t+1 with offset 0, C2 took its history from the client's last lane of the previous served cycle or the stage 5 context, neither of which held C1's bits yet, so about 15 bits a round were counted in error on a clean link.
+     - The history follows arrival order: a waiting lane takes the client's block before it, a lower lane of its own cycle or else the client's last block served in the cycle before, and the client's lanes are served in that order.
+     - test ``clean_neighbours`` (run ``+test=checker_errors +then=clean_neighbours``): clean 15G and 20G check clients on adjacent slots beside a generate client, 80 rounds with no drop, no bit error and lock held, then one line error each counted as exactly 3 bit errors
+   * - D2
+     - high
+     - Generate-first allocation needs each lane's mode, which only the client table held, so stage 3 was the table read, the class decode, the ranking and the address selects, about 790 ps (825 ps derated) against 690 ps.
+     - Each calendar entry holds a copy of its client's generated bit beside the handled copy, rewritten by the same writes (120 flops), so allocation runs beside the table read.
+     - placed timing at SS of the stage 3 paths in run 27 (allocation +42.8 ps and better, the table read +27.4 ps, Budgets at two columns in the plan); test ``mode_wait`` (run ``+test=mode_change +then=exit_through_check,mode_wait``): client table writes at offsets -2 to +1 from the cycle in which the client's lanes wait, and a write to generate while the overflow register is full
+   * - D3
+     - medium
+     - The overflow register absorbs a burst of two lanes only. A 100G client on 20 adjacent slots arrives as five cycles of four tested lanes and loses 8 of 20 blocks a round. A three-fifths calendar with four valid lanes every cycle averages 2.4 tested lanes and drops lanes after five cycles.
+     - The specification states the drop-free bound (every run of k cycles carries at most 2k + 2 tested lanes) with the overflow count, and the sustained workload carries two tested lanes every cycle.
+     - test ``adjacent`` (run ``+test=distance +then=adjacent``): the 100G client on adjacent slots, generated (error blocks, frames otherwise whole) and checked (restarts, no bit error), 96 drops in 12 rounds, and on every third slot none; test ``bound`` (run ``+test=calendar +then=bound``): random, at-the-bound and burst loads within the bound with no drop; the workload's locked goals (185.6 Gb/s tested, no lane dropped)
+   * - D4
+     - medium
+     - Cycle t-1 leaves a waiting generate lane. In cycle t a 20G check client C takes lanes 0 to 3, so the waiting lane and C0 are served, C1 and C2 wait and C3 is dropped. A restart mark taken at C's next served cycle restarted C1 and C2, and C's next block was checked against C2 with C3 missing, about 15 bit errors a drop.
+     - The mark is taken by the client's first tested lane presented after the dropped one, and the lanes presented before it keep their history.
+     - test ``late_restart`` (run ``+test=statistics +then=late_restart``): this case in 8 rounds, one overflow count a round, and line errors placed in C1, C2, the marked lane and the blocks after it counted only where the history is kept
+   * - D5
+     - medium
+     - The plan's calendar copy was rewritten at once when a generate client was written to pass in mid-frame, so its later blocks would take no column and leave raw inside an unfinished frame.
+     - None needed for the function: a client that has been written to generate stays handled until the next core reset (release 1.1) and stays in the generate class, so at two columns it keeps taking a column and counts toward the bound.
+     - test ``pass_mid_frame`` (run ``+test=config_race +then=pass_mid_frame``): a generate client written to pass in mid-frame leaves a whole frame, then idles, then its blocks unchanged, and its lanes count in the load (one drop a round where the bench puts it over the bound)
+
+The reader also found within budget the context read at two columns (about 390 ps), the loop with its smaller bypass (about 500 ps), the stage 2, ingress and egress paths, 296 pins on about 85 um of M4 (one pin every six tracks), the lane buses (560 wires against about 1,050 M4 and M6 tracks in a 29 um band and about 875 M6 tracks over the macro rows), and the outline estimate (170 x 85 um holds about 36,800 padded cells at the density of ``fte``). No failure was shown in the shortened formatting path.

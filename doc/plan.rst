@@ -572,6 +572,95 @@ Outline
 
 The outline is that of ``fte``, which started the 1.0 netlist at 62.8% with padding. A netlist synthesized for a shorter period is larger, so the grade may start a little above 63%, and its starting utilization is reported by the floorplan stage. The grade's netlist of 52,734 cells starts at 63.2% (runs 19 and 20), and the band held 64.2% at placement in run 20. The band between the macro rows must stay at no more than 65% at placement. Area is spent (upsizing, SLVT, buffering) only by repair on paths that need it, and repair sizes other cells down where they have slack.
 
+Derivative fte_c2
+-----------------
+
+The derivative ``fte_c2`` is the function of release 1.1 built with two test columns, for a part that tests up to three-fifths of a group. It runs at 1.45 GHz at the corners, derates and uncertainties of ``fte``, with the same ports, pin sides, pin layers, pin order, clocks, modes and 11-cycle latency, in its own smaller outline. Every block still passes at four a cycle (371.2 Gb/s), and up to two blocks a cycle (185.6 Gb/s of payload) can be under test. Its behaviour is given in Interface of the FlexE client test engine, section Two test columns. It is a level of its own, built from synthesis. Its RTL, bench, model and design description are patches on the 1.1 sources (``derivative/fte_c2_rtl.patch``, ``derivative/fte_c2_tb.patch`` and ``derivative/fte_c2_design.patch``), which ``make c2-sources`` applies to copies of the ECO's patched sources in ``build/fte_c2``. The released levels build from their own sources as before.
+
+What changes
+~~~~~~~~~~~~
+
+=============================== ======================== ===========================================
+Item                            ``fte`` (four columns)   ``fte_c2`` (two columns)
+=============================== ======================== ===========================================
+context macros ``ctx_w_r``      16                       4 (``ctx_0_0``, ``ctx_0_1``, ``ctx_1_0``, ``ctx_1_1``)
+statistics macros               8                        4 (``stat_a_0``, ``stat_b_0``, ``stat_a_1``, ``stat_b_1``)
+live-value table                64 x 2 bits              64 x 1 bit
+stage 5 bypass and bank select  9:1                      5:1
+overflow path                   not needed               built (below)
+calendar entries                client, handled copy     client, handled copy, generated copy
+synthesized cells               51,850                   34,581 (run 27)
+outline                         224 x 112 um             167.94 x 83.97 um (below)
+=============================== ======================== ===========================================
+
+Overflow path
+~~~~~~~~~~~~~
+
+With two columns a cycle can bring up to four tested lanes, so the overflow path of Test columns is built. Allocation needs each lane's class before the client table read ends (Design review, D2). Each calendar entry therefore holds a copy of its client's generated bit beside the handled copy, rewritten by the same client table writes and copied by the same calendar writes (120 flops). The copy is read with the client id at stage 2, and stage 3 allocates the two columns from the stage 2 registers and the overflow register alone, beside the table read. The order is the waiting lanes, then the generate class, then the check class, each client's lanes in lane order. The overflow register holds up to two lanes for exactly one cycle, each with its block, its lane, its client and its order within the client.
+
+A waiting lane is one cycle late in its column. Its order fields (offset, count, last) are computed for the cycle in which it is served, over its client's waiting lanes first and then the client's new lanes, so exactly one column writes the client's context back in each cycle, and its context read sees the write of the client's earlier lanes through the loop bypass. Its checker history is the client's block before it in arrival order (Design review, D1). The column's generated block for a waiting lane reaches the output multiplexer through a formatting path one stage shorter, so that it rejoins its own lane at stage 10 and leaves with the 11-cycle latency.
+
+A dropped lane sets its client's restart mark, which the client's next new lane takes at stage 3 (Design review, D4). A dropped generate-class lane is carried down the lane pipeline with a flag that makes the output multiplexer send the error block in its place. The overflow count (16 bits, saturating) adds the lanes dropped each cycle and is read and cleared by the handler's overflow read.
+
+No lane is dropped while every run of k cycles carries at most 2k + 2 tested lanes. Let cycle t drop a lane and let s be the last cycle at or before t that starts with an empty overflow register. Each cycle from s to t - 1 serves two lanes and leaves the rest waiting, so the register holds N(s) + ... + N(t-1) - 2(t - s) lanes at cycle t, where N is the number of tested lanes of a cycle. Cycle t drops a lane when these and N(t) are more than four, that is when the k = t - s + 1 cycles from s to t carry more than 2k + 2 tested lanes. The sustained workload carries two tested lanes every cycle, which meets the bound at every length. Clients that stay handled after leaving generate keep taking columns and count toward it (Design review, D5).
+
+In the RTL the overflow register holds, for each of its two entries, a valid bit, the lane and the client. The waiting lane's block is not copied into it: its column takes the block from the lane delay line one stage further on, which saves 132 flops. Its client table fields are those of its own cycle's read, replaced by the fields of a client table write to its client that takes effect at the next edge, which gives the fields that the blocks of the next cycle read without a second table read. Its initialization mark is read in the cycle in which it is served. The column's result for a waiting lane is taken from the generator's stage 8 registers into the output multiplexer, and the lane carries a waited bit and its column down the lane pipeline from stage 4 on. Each column's compacted blocks come from two shared registers of 66 bits, one for each served position, in place of the four blocks a column of 1.1 which would be 528 flops at two columns.
+
+Floorplan
+~~~~~~~~~
+
+The four macros of column 0 (the two context replicas that column 0 reads, ``ctx_0_0`` and ``ctx_1_0``, and its statistics pair) stand in two facing pairs along the north edge, and those of column 1 along the south edge, in the middle of the length with the 14 um gap for the clock entry between the pairs. The scripts of ``fte`` place them: they find the macros and their roles by name, and take the number a row from the count of context and statistics macros. The band between the rows holds both columns' stages 3 to 6, the live-value table and the bypass, so the one-cycle loop stays in one cluster. The west strip holds the ingress registers, calendars, client table, allocation and the overflow register, and the east strip the output multiplexer and egress registers. The macros obstruct M1 to M4 only, so the lane buses cross the macro section in the band and on M6 over the macros. The 296 ingress and 296 egress pins keep their order and layers on the shorter west and east edges, 0.28 um apart on M4.
+
+======================= ================================================ ================================================
+Pair, west to east      North row (column 0)                             South row (column 1)
+======================= ================================================ ================================================
+1                       ``ctx_0_0`` (MY), ``ctx_1_0`` (R0)               ``ctx_0_1`` (R180), ``ctx_1_1`` (MX)
+2                       ``stat_a_0`` (MY), ``stat_b_0`` (R0)             ``stat_a_1`` (R180), ``stat_b_1`` (MX)
+======================= ================================================ ================================================
+
+The clock trunk and spine, the early macro tap, the power grid with the macros' own straps, the reserved M7 tracks and the padding are those of ``fte``, made by the same scripts. The floorplan and clock structure follow the plan, so no review of a plan change was needed. Placement is timing-driven with no regions, as for ``fte``. A region that held the columns and the context registers in the band was tried in the trial (run 25) and left out, because the placer kept every other cell out of it, which left the band at 49% and cost 13 ps. The global placement density of the derivative is 0.64 (0.66 for the other levels), since at 0.66 its band came out at 65.2%.
+
+Outline
+~~~~~~~
+
+The outline follows from the formula of Outline and area with the eight macros (8 x 234.08 = 1,872.6 um²)::
+
+    A_core = (A_cells + A_padding + 8 x 234.08) / 0.63
+
+After the scan swap the first synthesis of the overflow RTL (run 26, 34,568 cells) takes 5,979.8 um² of cells, taps included, and 659.2 um² of padding, so the core needs 13,559 um². With the 1.08 um core margin of ``fte``, a height rounded up to whole rows and a width to whole sites, the die is 167.94 x 83.97 um and starts at 62.8% with padding. The floorplan stage prints the outline that its netlist asks for, so a later netlist can be checked against it.
+
+Budgets at two columns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The paths of Budgets are shorter at two columns (a 5:1 select in place of 9:1). Two paths are new: the stage 3 allocation, which takes the overflow register and the two classes from the calendar copies beside the client table read, estimated at about 490 ps, and the shortened formatting path of a waiting generate lane from the generator's stage 8 registers into the output multiplexer. Both must fit 689.65 ps at SS with scan flops, clock gates, OCV and the 20 ps uncertainty. The table gives the placed timing at SS with ideal clocks of run 27 (``scripts/path_groups.tcl`` on the placed database).
+
+================================================ ============ ======================================================
+Path                                             Slack (ps)   Worst endpoint
+================================================ ============ ======================================================
+stage 3 client table read (1.1 path)             +27.4        ``s2_slot`` to ``s3_lane_handled``, arrival 620.0 ps
+stage 3 allocation, restart mark                 +42.8        ``s2_client`` to ``s3_position_mark``
+stage 3 allocation, column pick and order        +46.8        ``s2_tested`` to ``s3_column_pick``
+stage 3 dropped lanes                            +47.5        ``s2_generated`` to ``s3_dropped``
+context read address (stage 3 to stage 4)        +59.7        ``u_lookup`` stage 3 to ``u_context`` stage 4
+overflow register to stage 3                     +74.7        ``wait_client`` to stage 3
+shortened formatting path                        +116.4       generator ``s8_replace`` to ``s10_block``
+whole design                                     +27.4        the table read above
+================================================ ============ ======================================================
+
+The placed timing is positive, well within 5% of the period, so the derivative's RTL needed no change for timing.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen as of commit 91e5070, whose ``derivative/fte_c2_rtl.patch`` is the RTL of the first full pass (run 27), with the outline below, set in commit 534529c. Later changes to the derivative's RTL need a reason from a report, a review or a failing test.
+
+============ ========== =========== ============
+Outline      Width (um) Height (um) Area (um²)
+============ ========== =========== ============
+die          167.94     83.97       14,102
+core         165.78     81.81       13,562
+============ ========== =========== ============
+
 Verification
 ------------
 
