@@ -257,6 +257,36 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as run 20
      - as run 20
+   * - 25
+     - derivative trial: release 1.1 at two columns without the overflow path, to global route
+     - 22b4d32 (RTL patch with the ``COLUMNS`` default only)
+     - +30.4 (placed), +16.9 (global route)
+     - 0
+     - +8.2 (FF, global route)
+     - 287 tracks
+     - n/a
+     - 38,508 synthesized
+     - 7,462.8 cells and macros (synthesis)
+   * - 26
+     - derivative, first form of the overflow RTL: first synthesis, outline, to GDS; bench 6 of 12 runs failed (lane 0 waiting alone), sign-off run stopped
+     - 534529c's outline, RTL patch before 91e5070's one-line fix
+     - +33.7 (placed), +22.4 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - n/a
+     - 0 router
+     - 34,568 synthesized
+     - 7,115.1 cells and macros (synthesis)
+   * - 27
+     - derivative, first full pass to GDS and ``signoff run signoff/fte_c2.toml``: 28 passed, record failed (no row yet)
+     - 534529c
+     - +27.4 (placed), +18.1 (flow), +22.0 (sign-off)
+     - 0
+     - +6.9 (FF, flow), +7.7 (sign-off)
+     - 813 tracks on 723 edges, none short
+     - 0 router, 0 deck
+     - 34,581 synthesized
+     - 14,102 die, 6,698.6 cells
 
 Records of the runs that decided something:
 
@@ -276,3 +306,4 @@ Records of the runs that decided something:
 - ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 22): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off; ``signoff_fte_1600_excerpt.txt`` holds the verdict lines of runs 21 and 22.
 - ``release_1_2.rst``: the release 1.2 runs (23 and 24) from a clean checkout, with the release run's verdict lines and figures, and ``rules_report_release_1_2.txt``, the rules report of the grade's layout.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
+- ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 27): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, and the first full pass with its sign-off run; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of run 27 and ``rules_report_fte_c2.txt`` its rules report.
