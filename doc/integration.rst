@@ -208,6 +208,54 @@ The grade ``fte_1600`` is the function of release 1.1 closed at 1.6 GHz (625.0 p
 
 Scan shift, the time base and the resets are as in ``fte``: the reset lengths are given in cycles, so at 1.6 GHz ``rst_n`` must be held low for at least 8 cycles of 625 ps. The chains hold 692 or 693 flops on ``clk`` and 3 on ``tb_clk``, as in release 1.1. The grade draws more power than ``fte`` at the same activity a cycle, since its clock is 10% faster and it has more SLVT cells, so give its slot the grade's figures.
 
+Derivative fte_c2
+-----------------
+
+The derivative ``fte_c2`` is the function of release 1.1 at two test columns, through its first full pass and its RTL freeze but not yet signed off or released. It has the ports, pin layers and pin order of ``fte`` on the edges of a smaller outline, the clocks, modes, resets and scan of ``fte``, and the reserved M7 tracks, one in four, across its width. Figures below are those of its first full pass (run 27 in the run records) and can change at its closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``fte`` (1.0)
+     - ``fte_c2``
+   * - die
+     - 224 x 112 um
+     - 167.94 x 83.97 um
+   * - lane pins on the west and east edges (M4)
+     - 0.37 um apart
+     - 0.28 um apart
+   * - reserved M7 tracks
+     - 875
+     - 656
+   * - register files
+     - 24
+     - 8
+   * - insertion delay at SS, mean, and skew
+     - 288.0 ps, 18.8 ps
+     - 268.2 ps, 17.4 ps
+   * - insertion delay at FF, mean, and skew
+     - 171.7 ps, 13.2 ps
+     - 159.1 ps, 10.3 ps
+   * - macro lead at FF, least
+     - 37.9 ps
+     - 48.2 ps
+   * - power in the sign-off check (typical, sustained workload)
+     - 280.3 mW
+     - 111.7 mW
+   * - static drop, VDD and VSS
+     - 1.41%, 1.27%
+     - 1.54%, 1.49%
+   * - logic cells, SLVT share
+     - 61,863, 19.5%
+     - 40,394, 12.6%
+   * - scan chains on ``clk``, flops each
+     - 16, 688 or 689
+     - 16, 528 or 529
+
+Firmware for the derivative must allow for its two columns. The status read gives 2. At most two blocks a cycle can be generated or checked, and no block is dropped from test while every run of k cycles carries at most 2k + 2 tested lanes, so give the derivative calendars that spread each tested client's slots (a client on every third slot never exceeds two lanes a cycle). A dropped lane is counted, and the overflow read (opcode 0x07) returns and clears the count. The specification, Two test columns, gives the rest.
+
 Estimates
 ---------
 
