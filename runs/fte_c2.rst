@@ -87,4 +87,4 @@ The mutation check passed at 86.7% but left four survivors, which get better tes
 What was not run
 ----------------
 
-The derivative's views (``make c2-views``) were not written. The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit.
+The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit.
