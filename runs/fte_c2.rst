@@ -52,37 +52,32 @@ After the clock tree (skew 17.4 ps at SS, port registers within 10.5 ps of their
 
 ``signoff run signoff/fte_c2.toml -j 8`` passed 28 checks in 16 min 55 s and failed only ``record``, because the level has no row in ``runs/signoff.csv`` yet (``runs/signoff_fte_c2_excerpt.txt`` holds the verdict lines):
 
-============================= ================================================================
-Figure                        Run 27
-============================= ================================================================
-setup slack                   +22.0 ps at SS (TT +178.9, FF +209.0)
-hold slack                    +7.7 ps at FF (both modes)
-clock skew, port skew         16.5 ps, 9.1 ps
-throughput, tested payload    371.2 Gb/s, 185.6 Gb/s, no lane dropped, 11 cycles
-synthesized cells             34,573 by the command's count (34,497 logic cells)
-die                           167.94 x 83.97 um, 14,102 um², utilization 63.8% on the routed layout
-power                         111.7 mW, of which 75.5 mW in the macros (Liberty placeholder and 1.5 mW each)
-static drop                   1.54% VDD, 1.49% VSS
-coverage                      99.8% of lines, 98.1% of branches
-mutants                       26 of 30 caught, 5 equivalent, 1 set aside, 20 of 20 control
-DRC, LVS                      pass (0 router violations)
-============================= ================================================================
+=================.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-The ``rtl`` check rests 12 of its 26,837 compare points (bits of the checker's error count) on 64 random runs of 20,000 cycles, as for the grade. The project's two proofs cover them in full: the synthesized netlist against the RTL and the routed netlist against the synthesized one, both EQUIVALENT (``make c2-equivalence``). The project's own checks on the layout (``make c2-checks`` and the floorplan check) all passed:
+   * - Mutant
+     - Change
+     - Outcome
+   * - 27
+     - the restart mark of client 2 is set wrongly (``restart_set``, bit 2 inverted)
+     - caught by the new test ``restart_clients`` (commit 4167bfe)
+   * - 32
+     - the lock step after a restart in column 0 always counts a run
+     - caught by ``restart_clients``
+   * - 30
+     - ``s3_lane_error`` is not cleared by a core reset
+     - equivalent, by argument only (below)
+   * - 4
+     - a statistics macro's read enable stuck at 1
+     - the statistics block is that of release 1.0, byte for byte, and its counterpart (mutant 19 of release 1.0) is proven equivalent by ``make formal``
 
-================= =========================================================================================
-Check             Result, run 27
-================= =========================================================================================
-floorplan         outline 167.94 x 83.97 um, 8 macros in facing pairs, 62.8% at the start, band 63.1%, 17 chains
-rules report      0 shapes on reserved tracks, 0 trunk wires off M6 and M7, 0 of 22,710 padded instances crowded
-SLVT share        12.6% of 40,394 logic cells
-scan shift        17 chains, 8,454 flops, core chains of 528 to 529
-four-state reset  pass on the patched RTL and on the routed netlist
-equivalence       both proofs EQUIVALENT (13 s and 3 s)
-clock report      SS skew 17.4 ps, TT 13.0 ps, FF 10.3 ps; macro lead 81.7 to 85.7 ps at SS, 48.2 to 50.5 ps at FF
-================= =========================================================================================
+``restart_clients`` (run ``+test=statistics +then=late_restart,restart_clients``) takes every client from 1 to 58 in turn: the client is written to check and locks, its lanes are served, wait and are dropped behind a waiting generate lane, the next two blocks take the restart mark (one of them errored), and after the checker locks again one line error must be counted as 3 bit errors. Every other round sends one lane of the client alone first, so that the pair of lanes after the drop meets the two columns in either order; the first form of the test missed mutant 32 because the pair always met the columns in the same order. On the mutated netlists the test fails::
 
-The mutation check passed at 86.7% but left four survivors, which get better tests (below).
+    mutant 27: BENCH FAIL 6 mismatches, first: counter 2 of client 2 in snapshot 1 reads 0, expected 3 to 3
+    mutant 32: BENCH FAIL 174 mismatches, first: counter 2 of client 2 in snapshot 1 reads 6, expected 3 to 3
+
+With the new test, ``signoff run signoff/fte_c2.toml --only lock,design,bench,mutants`` caught 48 mutants, found 6 equivalent, set 1 aside, and left 4 and 30. Mutant 30 cannot change a port. With ``test_mode`` at 0 the core reset is high on at least two rising edges; the first clears the stage 2 registers that the flag is loaded from, so from the second edge the mutant loads the reset value, and the later stages of the flag are reset on the same edges. With ``test_mode`` at 1 a reset can cover a single edge, and a stale flag could then put the error block on a lane, but only on a lane whose ``egr_valid`` the same edge has cleared, where ``egr_block`` is undefined by the specification. No proof of this was run.
 
 What was not run
 ----------------
