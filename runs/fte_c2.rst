@@ -79,7 +79,12 @@ After the clock tree (skew 17.4 ps at SS, port registers within 10.5 ps of their
 
 With the new test, ``signoff run signoff/fte_c2.toml --only lock,design,bench,mutants`` caught 48 mutants, found 6 equivalent, set 1 aside, and left 4 and 30. Mutant 30 cannot change a port. With ``test_mode`` at 0 the core reset is high on at least two rising edges; the first clears the stage 2 registers that the flag is loaded from, so from the second edge the mutant loads the reset value, and the later stages of the flag are reset on the same edges. With ``test_mode`` at 1 a reset can cover a single edge, and a stale flag could then put the error block on a lane, but only on a lane whose ``egr_valid`` the same edge has cleared, where ``egr_block`` is undefined by the specification. No proof of this was run.
 
+Record run (run 28)
+-------------------
+
+With the bench of commit 4167bfe (the new test above) the layout of run 27 rebuilt byte for byte (the same synthesized netlist and final DEF), and ``signoff run signoff/fte_c2.toml --record -j 8`` gave SIGNOFF PASS fte_c2 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) in 14 min 41 s, with the figures of run 27, and wrote the level's 18 rows to ``runs/signoff.csv``. Its mutation check caught 28 of 30 mutants (93.3%) and 20 of 20 control mutants, with 6 equivalent, 1 set aside and 4 and 30 left as above.
+
 What was not run
 ----------------
 
-The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit.
+The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit. No run without ``--record`` has compared the figures with the new rows.

@@ -29,6 +29,24 @@ fte_1600,setup_slack_ns,0.023139
 fte_1600,synth_cells,52710
 fte_1600,timed_endpoints,49593
 fte_1600,wire_length_um,645234
+fte_c2,bench_cycles,2464
+fte_c2,bench_latency_cycles,11
+fte_c2,bench_overflow_lanes,0
+fte_c2,bench_tested_gbps,185.6
+fte_c2,bench_throughput_gbps,371.2
+fte_c2,cell_area_um2,6698.64
+fte_c2,core_area_um2,13562.5
+fte_c2,die_area_um2,14101.9
+fte_c2,excepted_endpoints,56
+fte_c2,exceptions,20
+fte_c2,hold_slack_ns,0.007725
+fte_c2,max_delays_ns,8.88965
+fte_c2,period_ns,0.68965
+fte_c2,power_mw,111.746
+fte_c2,setup_slack_ns,0.022003
+fte_c2,synth_cells,34573
+fte_c2,timed_endpoints,36497
+fte_c2,wire_length_um,372741
 fte_eco1,bench_latency_cycles,11
 fte_eco1,bench_throughput_gbps,371.2
 fte_eco1,cell_area_um2,9781.93
