@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/`` (``build/fte_eco1/flow/`` for the ECO). Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
+Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/`` (``build/fte_eco1/flow/`` for the ECO, ``build/fte_1600/flow/`` for the grade and ``build/fte_c2/flow/`` for the derivative). Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
 
 .. list-table::
    :header-rows: 1
