@@ -618,7 +618,7 @@ Pair, west to east      North row (column 0)                             South r
 2                       ``stat_a_0`` (MY), ``stat_b_0`` (R0)             ``stat_a_1`` (R180), ``stat_b_1`` (MX)
 ======================= ================================================ ================================================
 
-The clock trunk and spine, the early macro tap, the power grid with the macros' own straps, the reserved M7 tracks and the padding are those of ``fte``, made by the same scripts. The floorplan and clock structure follow the plan, so no review of a plan change was needed. Placement is timing-driven with no regions, as for ``fte``. A region that held the columns and the context registers in the band was tried in the trial (run 25) and left out, because the placer kept every other cell out of it, which left the band at 49% and cost 13 ps. The global placement density of the derivative is 0.64 (0.66 for the other levels), since at 0.66 its band came out at 65.2%.
+The clock trunk and spine, the early macro tap, the power grid with the macros' own straps, the reserved M7 tracks and the padding are those of ``fte``, made by the same scripts. The floorplan and clock structure follow the plan, so no review of a plan change was needed. Placement is timing-driven with no regions, as for ``fte``, so the band's contents are the placer's. In run 27 it put 106 of column 0's 168 stage 6 registers in the macro section and 62 in the east strip, and only 49 of column 1's in the macro section and 119 in the east strip, so the loop's cluster reaches into the east strip. The loop still meets its clock there (+29.5 ps at placement), and this was not changed. A region that held the columns and the context registers in the band was tried in the trial (run 25) and left out, because the placer kept every other cell out of it, which left the band at 49% and cost 13 ps. The global placement density of the derivative is 0.64 (0.66 for the other levels), since at 0.66 its band came out at 65.2%.
 
 Outline
 ~~~~~~~

@@ -48,7 +48,7 @@ Commit 534529c (the RTL of 91e5070 in the outline above) synthesized to 34,581 c
      74.7           u_lookup.wait_client        stage 3                         overflow register
     116.4    513.1  generator s8_replace        u_output.s10_block[213]         shortened formatting path
 
-After the clock tree (skew 17.4 ps at SS, port registers within 10.5 ps of their mean, macro lead 48.2 to 50.5 ps at FF) and routing, the flow ended at +18.1 ps setup at SS and +6.9 ps hold at FF, with no router violation and a global route overflow of 813 tracks on 723 edges, none short.
+The placer put 106 of column 0's 168 stage 6 registers in the macro section between the rows and 62 in the east strip, and 49 of column 1's in the macro section and 119 in the east strip (counted from the final DEF by their place against the macros' span), so the loop's cluster is not held to the band as the plan's floorplan intends; the loop (``u_column s6 -> u_column s6``) met its clock at +29.5 ps at placement. After the clock tree (skew 17.4 ps at SS, port registers within 10.5 ps of their mean, macro lead 48.2 to 50.5 ps at FF) and routing, the flow ended at +18.1 ps setup at SS and +6.9 ps hold at FF, with no router violation and a global route overflow of 813 tracks on 723 edges, none short.
 
 ``signoff run signoff/fte_c2.toml -j 8`` passed 28 checks in 16 min 55 s and failed only ``record``, because the level has no row in ``runs/signoff.csv`` yet (``runs/signoff_fte_c2_excerpt.txt`` holds the verdict lines):
 
