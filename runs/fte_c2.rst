@@ -84,7 +84,12 @@ Record run (run 28)
 
 With the bench of commit 4167bfe (the new test above) the layout of run 27 rebuilt byte for byte (the same synthesized netlist and final DEF), and ``signoff run signoff/fte_c2.toml --record -j 8`` gave SIGNOFF PASS fte_c2 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) in 14 min 41 s, with the figures of run 27, and wrote the level's 18 rows to ``runs/signoff.csv``. Its mutation check caught 28 of 30 mutants (93.3%) and 20 of 20 control mutants, with 6 equivalent, 1 set aside and 4 and 30 left as above.
 
+Whole run (run 29)
+------------------
+
+On commit da10b9a, with the same layout and bench, ``signoff run signoff/fte_c2.toml -j 8`` gave SIGNOFF PASS fte_c2 with 29 checks passed (the record compared with the rows of run 28: 20 of 20 items) and frozen, antenna, rebuilt, levels and faults not applicable, in 20 min 4 s.
+
 What was not run
 ----------------
 
-The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit. No run without ``--record`` has compared the figures with the new rows.
+The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit.

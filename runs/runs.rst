@@ -299,6 +299,17 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - as run 27
      - as run 27
 
+   * - 29
+     - derivative: ``signoff run signoff/fte_c2.toml`` on the layout of run 27, SIGNOFF PASS (29 passed, the record compared)
+     - da10b9a
+     - +22.0
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 27
+     - as run 27
+
 Records of the runs that decided something:
 
 - ``first_synthesis.rst``: the first count at four columns, and the choice of ``COLUMNS``.
@@ -317,4 +328,4 @@ Records of the runs that decided something:
 - ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 22): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off; ``signoff_fte_1600_excerpt.txt`` holds the verdict lines of runs 21 and 22.
 - ``release_1_2.rst``: the release 1.2 runs (23 and 24) from a clean checkout, with the release run's verdict lines and figures, and ``rules_report_release_1_2.txt``, the rules report of the grade's layout.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
-- ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 28): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, and the first full pass with its sign-off run; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 and 28 and ``rules_report_fte_c2.txt`` its rules report.
+- ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, and the first full pass with its sign-off run; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
