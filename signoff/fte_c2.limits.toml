@@ -90,3 +90,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze: a 167.94 x 83.97 um die, 2:1 west to east, sized for 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14102
