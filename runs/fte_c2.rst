@@ -52,7 +52,42 @@ The placer put 106 of column 0's 168 stage 6 registers in the macro section betw
 
 ``signoff run signoff/fte_c2.toml -j 8`` passed 28 checks in 16 min 55 s and failed only ``record``, because the level has no row in ``runs/signoff.csv`` yet (``runs/signoff_fte_c2_excerpt.txt`` holds the verdict lines):
 
-=================.. list-table::
+============================= ================================================================
+Figure                        Run 27
+============================= ================================================================
+setup slack                   +22.0 ps at SS (TT +178.9, FF +209.0)
+hold slack                    +7.7 ps at FF (both modes)
+clock skew, port skew         16.5 ps, 9.1 ps
+throughput, tested payload    371.2 Gb/s, 185.6 Gb/s, no lane dropped, 11 cycles
+synthesized cells             34,573 by the command's count (34,497 logic cells)
+die                           167.94 x 83.97 um, 14,102 um², utilization 63.8% on the routed layout
+power                         111.7 mW, of which 75.5 mW in the macros (Liberty placeholder and 1.5 mW each)
+static drop                   1.54% VDD, 1.49% VSS
+coverage                      99.8% of lines, 98.1% of branches
+mutants                       26 of 30 caught, 5 equivalent, 1 set aside, 20 of 20 control
+DRC, LVS                      pass (0 router violations)
+============================= ================================================================
+
+The ``rtl`` check rests 12 of its 26,837 compare points (bits of the checker's error count) on 64 random runs of 20,000 cycles, as for the grade. The project's two proofs cover them in full: the synthesized netlist against the RTL and the routed netlist against the synthesized one, both EQUIVALENT (``make c2-equivalence``). The project's own checks on the layout (``make c2-checks`` and the floorplan check) all passed:
+
+================= =========================================================================================
+Check             Result, run 27
+================= =========================================================================================
+floorplan         outline 167.94 x 83.97 um, 8 macros in facing pairs, 62.8% at the start, band 63.1%, 17 chains
+rules report      0 shapes on reserved tracks, 0 trunk wires off M6 and M7, 0 of 22,710 padded instances crowded
+SLVT share        12.6% of 40,394 logic cells
+scan shift        17 chains, 8,454 flops, core chains of 528 to 529
+four-state reset  pass on the patched RTL and on the routed netlist
+equivalence       both proofs EQUIVALENT (13 s and 3 s)
+clock report      SS skew 17.4 ps, TT 13.0 ps, FF 10.3 ps; macro lead 81.7 to 85.7 ps at SS, 48.2 to 50.5 ps at FF
+================= =========================================================================================
+
+The mutation check passed at 86.7% but left four survivors, which get better tests (below).
+
+Mutant survivors
+----------------
+
+.. list-table::
    :header-rows: 1
    :widths: 10 45 45
 
