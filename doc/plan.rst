@@ -700,9 +700,25 @@ SLVT share           counts the threshold flavours of the routed netlist's stand
                      cells, fill and tap cells left out
 ==================== ==================================================================== =========================================================================================
 
-Each check fails when its input or a section of its report is missing, and each is shown to fail on a bad input before it is relied on. At the time of this plan none of the runs and checks above has been made. The figures in brackets have not been measured and are filled from the run records of the first synthesis and layout, and no budget has been compared with placed timing.
+Each check fails when its input or a section of its report is missing, and each is shown to fail on a bad input before it is relied on. Every run and check above has been made on each release, in ``make signoff`` and in the sign-off command's runs, and the run records give their results. The figures that this plan once left open (the number of columns, the outline and the chain length) are filled from the run records of the first synthesis and placement, and the placed timing of the budgeted paths is given in the run record of the first placement, in Budgets at 625 ps for the speed grade and in Budgets at two columns for the derivative.
+
+The command allows twelve bench runs, and all twelve are in use, so the later levels' tests are chained onto them with ``+then=`` in their patched design descriptions. Each can also run alone by name.
+
+======================== ===================================== =====================================================================================================
+Test                     Run                                   What it covers
+======================== ===================================== =====================================================================================================
+``exit_through_check``   ``+test=mode_change`` (ECO 1 and on)  a client written out of generate and through check to pass before its exit completes keeps its frame whole (E1)
+``pass_mid_frame``       ``+test=config_race``                 a generate client written to pass in mid-frame at two columns, a whole frame and then its blocks unchanged (D5)
+``mode_wait``            ``+test=mode_change``                 client table writes from two cycles before to one after the cycle in which the client's lanes wait (D2)
+``clean_neighbours``     ``+test=checker_errors``              clean 15G and 20G check clients on adjacent slots beside a generate client, no bit error and lock held (D1)
+``late_restart``         ``+test=statistics``                  a dropped lane behind a waiting generate lane, with the restart mark from the client's first later lane (D4)
+``restart_clients``      ``+test=statistics``                  the restart mark of every client from 1 to 58, with the dropped pair meeting the two columns in either order
+``bound``                ``+test=calendar``                    random, at-the-bound and burst loads within the drop-free bound, with no drop (D3)
+``adjacent``             ``+test=distance``                    a 100G client on adjacent slots, generated and checked, with its exact overflow count, and on every third slot none (D3)
+======================== ===================================== =====================================================================================================
+
+The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review.
 
 .. |columns| replace:: 4 (51,917 cells at the first synthesis, the run record of the first synthesis)
 .. |outline| replace:: 224 x 112 um (core 221.83 x 109.62 um), which gives 62.8% with 8,713.0 um² of cells after the scan swap and 930.1 um² of padding (the run record of the first placement)
 .. |scan_length| replace:: 689 (the run record of the first placement)
-.. |power_mw| replace:: the total that the sign-off power check gives on the routed netlist (not yet run)
