@@ -465,6 +465,7 @@ backend-tests:
 
 signoff: gds views
 	python3 scripts/check_stage_slack.py --stage routed $(BUILD)/route.log $(BUILD)/finish.log
+	$(MAKE) check-floorplan
 	$(MAKE) backend-checks
 	$(MAKE) views-check views-tests
 	$(MAKE) clock-report
@@ -582,6 +583,7 @@ grade-equivalence: grade
 
 grade-signoff: grade
 	signoff run signoff/$(GRADE).toml -j 8 --out build/signoff/$(GRADE)
+	@$(grade_make) check-floorplan
 	$(MAKE) grade-views grade-checks grade-equivalence
 
 # ---------------------------------------------------------------------------
@@ -644,4 +646,5 @@ c2-equivalence: c2
 
 c2-signoff: c2
 	signoff run signoff/$(C2).toml -j 8 --out build/signoff/$(C2)
+	@$(c2_make) check-floorplan
 	$(MAKE) c2-views c2-checks c2-equivalence
