@@ -673,7 +673,7 @@ Run                    What it covers
 ``config_race``        Configuration races: a client table write for a client with blocks in the same cycle, in the next cycle and in flight at distances 1 to 4, a write that lands while the client's blocks are between stages 2 and 3, and two writes in one cycle (R1, S1, S5).
 ``mode_change``        Rate ramps and mode changes in mid-frame, with all egress frames whole and the PRBS31 sequence unbroken (R5, S2 to S4).
 ``checker_errors``     Bit errors injected at known positions, back-to-back blocks of one client included, with exact counts and lock transitions (R6).
-``statistics``         Strobes at the shortest interval that is taken, under full load, counter reads across a swap, several counter reads in one cycle, one client counted by one column in consecutive cycles, saturation, and a client configured in the first cycles after reset (R2, R7).
+``statistics``         Strobes at the shortest interval that is taken, under full load, counter reads across a swap, several counter reads in one cycle, one client counted by one column in consecutive cycles, and a client configured in the first cycles after reset (R2, R7).
 ``calendar``           A calendar switch in mid-cycle, with lanes on A and B under traffic, and writes to the calendar in use (R8).
 ``distance``           One client at distances of 1 to 6 cycles, which walks all bypass sources and the first read from the macros (R10).
 ``core_reset``         ``rst_n`` alone in mid-traffic at its minimum length, from a random start state, with a valid block in the first cycle that is accepted, in each cycle of a snapshot handshake, and together with ``tb_rst_n`` (R4).
@@ -715,9 +715,10 @@ Test                     Run                                   What it covers
 ``restart_clients``      ``+test=statistics``                  the restart mark of every client from 1 to 58, with the dropped pair meeting the two columns in either order
 ``bound``                ``+test=calendar``                    random, at-the-bound and burst loads within the drop-free bound, with no drop (D3)
 ``adjacent``             ``+test=distance``                    a 100G client on adjacent slots, generated and checked, with its exact overflow count, and on every third slot none (D3)
+``overflow_saturation``  ``+test=distance``                    33,000 cycles at two drops a cycle, the overflow count read at exactly 65,535, then exactly the drops made after that read
 ======================== ===================================== =====================================================================================================
 
-The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review.
+The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review. No run reaches the saturation of the statistics counters (24 and 20 bits a column and interval), which would take more than a million errored blocks of one client in one interval, so the coverage reports leave their three saturating branches uncovered at every level.
 
 .. |columns| replace:: 4 (51,917 cells at the first synthesis, the run record of the first synthesis)
 .. |outline| replace:: 224 x 112 um (core 221.83 x 109.62 um), which gives 62.8% with 8,713.0 um² of cells after the scan swap and 930.1 um² of padding (the run record of the first placement)

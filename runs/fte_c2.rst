@@ -124,6 +124,26 @@ Whole run (run 29)
 
 On commit da10b9a, with the same layout and bench, ``signoff run signoff/fte_c2.toml -j 8`` gave SIGNOFF PASS fte_c2 with 29 checks passed (the record compared with the rows of run 28: 20 of 20 items) and frozen, antenna, rebuilt, levels and faults not applicable, in 20 min 4 s.
 
+Overflow count at saturation
+----------------------------
+
+No run reached the overflow count's saturation at 65,535, and the coverage of run 29 listed its saturating branch (``fte_handler.sv`` line 193) as not covered. The test ``overflow_saturation``, chained onto the run ``+test=distance +then=adjacent``, maps every slot of calendar B to a tested client with every lane valid, so each cycle brings four tested lanes. Even cycles of the round carry generate client 30 on all four lanes, odd cycles check clients 31 and 32 on two lanes each. Once two lanes wait, each cycle serves two, keeps two waiting and drops two: client 30 loses lanes 2 and 3 of its cycles as error blocks and client 32 its two lanes unchanged, while client 31 always waits and is never dropped. Each overflow read takes lane 3 of its cycle, so that cycle drops one lane. A read in cycle r1 after one in cycle r0 therefore returns 2(r1 - r0) - 1, counted by hand and compared with the model's tally. The test clears the count, runs 33,000 cycles (65,999 drops, 464 past saturation), requires exactly 65,535, runs 500 cycles more and requires exactly 999. Client 31 must end locked with no bit error, client 30's stream whole apart from its error blocks, and the counters of all three clients as the model gives them.
+
+On the derivative's RTL the run passes::
+
+    [cycle 2637] overflow_saturation: overflow count 42 before the load, cleared
+    [cycle 2637] overflow_saturation: 33000 cycles at two drops a cycle, 65999 lanes, 464 past saturation
+    [cycle 35637] overflow_saturation: overflow count 65535 after 65999 dropped lanes
+    [cycle 36137] overflow_saturation: overflow count 999 since the saturated read
+    BENCH PASS
+
+On a copy of the RTL in which the count wraps (line 193 of ``fte_handler.sv`` becomes ``assign overflow_total = overflow_sum[OVERFLOW_COUNT_WIDTH-1:0];``) the bench check fails with 15 of 16 items passed, and every other run passes on that copy::
+
+    MISMATCH overflow count 463 after 65999 dropped lanes, expected 65535
+    BENCH FAIL 2 mismatches, first: cycle 35637 lane 3 slot 63 (presented in cycle 35627, client -1): expected 10000ffff00008007, actual 1000001cf00008007
+
+The chained run now simulates 36,477 cycles (25.2 us) and takes about 0.5 s at RTL; all twelve runs together take 1.4 s at RTL, against 0.9 s before. With the test, ``signoff run --only design,bench,coverage,mutants`` gave 99.8% of lines and 98.5% of branches (98.1% before, the overflow count's branch now covered) and caught 28 of 30 mutants, with the same survivors 4 and 30. No mutant of this draw lies in the overflow count, so the mutant score does not measure the test. The statistics counters' own saturation (fte_stats.sv lines 147 to 149) is still not reached by any run, at this level or the others.
+
 What was not run
 ----------------
 
