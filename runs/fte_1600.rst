@@ -162,3 +162,9 @@ The project's own checks on the same layout (``make grade-checks grade-equivalen
      - 48.7 to 56.2
 
 The grade met its targets on the first attempt after the trial, so no further attempt was made. The 1.0 layout, rebuilt from the same scripts, kept its released final DEF.
+
+.. image:: ../doc/images/layout_fte_1600.png
+   :width: 480
+   :alt: routed layout of the 1.6 GHz grade, the floorplan, macro rows and clock trunk of fte
+
+The picture is the grade's routed layout, drawn by ``make picture`` on ``build/fte_1600/flow/final.def`` (run 20). In CI the grade's placed slack is not a gate, since its placement is timed with 40 ps of added uncertainty, and its routed slack is.

@@ -115,7 +115,7 @@ Figures
    * - lines and branches covered
      - 99.8%, 98.3%
 
-The project's own checks in ``make signoff`` gave: rules report PASS (``runs/rules_report_release.txt``), SLVT 19.5% of 61,863 logic cells (limit 32%), utilization 67.5% overall and 66.7% in the band with padding, the scan shift through all 17 chains (688 or 689 flops on chains 0 to 15, 3 on chain 16), the four-state reset PASS on the RTL and on the routed netlist, the synthesized netlist equal to the RTL (exit 0 after 13 s) and the routed netlist equal to the synthesized one (exit 0 after 5 s), the abstract check and the port timing of the three Liberty views within 2 ps, the view tests, and the formal check (the read-enable mutant proven equivalent in 4 s, its stuck-low variant failing at step 5). The clock report gave insertion delays of 288.0, 213.3 and 171.7 ps (mean) at the slow, typical and fast corners, the port registers within 9.0, 7.6 and 6.8 ps of their mean, and the macros' lead at least 37.9 ps at the fast corner.
+The project's own checks in ``make signoff`` gave: rules report PASS (``runs/rules_report_release.txt``), SLVT 19.5% of 61,863 logic cells (limit 32%), utilization 67.5% overall and 66.7% in the band with padding, the scan shift through all 17 chains (688 or 689 flops on chains 0 to 15, 3 on chain 16), the four-state reset PASS on the RTL and on the routed netlist, the synthesized netlist equal to the RTL (exit 0 after 13 s) and the routed netlist equal to the synthesized one (exit 0 after 5 s), the abstract check and the port timing of the three Liberty views within 2 ps, the view tests, and the formal check (the read-enable mutant proven equivalent in 4 s, its stuck-low variant failing at step 5). The clock report gave insertion delays of 288.0, 213.3 and 171.7 ps (mean) at the slow, typical and fast corners, skews of 18.8, 14.0 and 13.2 ps, the port registers within 9.0, 7.6 and 6.8 ps of their mean, and the macros' lead at least 37.9 ps at the fast corner. The rules report found nothing on or too near the 875 reserved tracks, with the clearance measured under the M7 spacing table, no clock wiring above the leaf level off M6 and M7, and every one of the 31,734 listed instances padded.
 
 CI (``.ci/run`` in a fresh clone of commit e1ea727, with an empty HOME and an emptied build folder) passed in 14 min 45 s.
 

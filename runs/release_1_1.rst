@@ -95,3 +95,9 @@ Figures
 The project's own checks in ``make signoff`` on the ECO layout: rules report PASS, SLVT 19.6% of 62,466 logic cells (limit 32%), the scan shift through all 17 chains (692 or 693 flops on chains 0 to 15, 3 on chain 16), the four-state reset PASS on the patched RTL and the ECO netlist, the patched synthesis equal to the patched RTL (exit 0 after 17 s) and the ECO netlist equal to the patched synthesis (exit 0 after 7 s), and the ECO's views (abstract check PASS, port timing within 2 ps). The clock report gave insertion delays of 288.9, 213.9 and 172.1 ps (mean) at the slow, typical and fast corners, skews of 20.2, 15.6 and 14.4 ps, the port registers within 9.4, 7.9 and 7.1 ps of their mean, and the macros' lead at least 37.2 ps at the fast corner. On the 1.0 layout the same checks gave release 1.0's figures.
 
 The rules report of the ECO layout is in ``runs/rules_report_release_1_1.txt``: nothing on or too near the reserved tracks, no clock wiring above the leaf level off M6 and M7, and every one of the 31,813 listed instances padded.
+
+.. image:: ../doc/images/layout_eco1.png
+   :width: 480
+   :alt: routed layout of the release 1.1 ECO, the same floorplan, macro rows and clock trunk as release 1.0
+
+The picture is the routed layout of release 1.1, drawn by ``make picture`` on the ECO's build (``scripts/layout_picture.py`` on ``build/fte_eco1/flow/final.def``, the DEF of runs 15 and 17). The ECO's cells sit among the lookup's cells and do not show at this scale.
