@@ -73,7 +73,7 @@ The ``rtl`` check rests 12 of its 26,837 compare points (bits of the checker's e
 ================= =========================================================================================
 Check             Result, run 27
 ================= =========================================================================================
-floorplan         outline 167.94 x 83.97 um, 8 macros in facing pairs, 62.8% at the start, band 63.1%, 17 chains
+floorplan         outline 167.94 x 83.97 um, 8 macros in facing pairs, 62.8% at the start, band 63.1% (63.8% on the placed design of this final DEF, see release 1.3), 17 chains
 rules report      0 shapes on reserved tracks, 0 trunk wires off M6 and M7, 0 of 22,710 padded instances crowded
 SLVT share        12.6% of 40,394 logic cells
 scan shift        17 chains, 8,454 flops, core chains of 528 to 529
@@ -147,4 +147,4 @@ The chained run now simulates 36,477 cycles (25.2 us) and takes about 0.5 s at R
 What was not run
 ----------------
 
-The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline is not yet a locked goal, so no sign-off run has checked the die area against a limit.
+The derivative's views were written afterwards from the same layout (``make c2-views``: GDS, abstract, Liberty at three corners, netlist, SPEF and SDC), and both view checks passed (the abstract against the routed DEF, and each view's port timing within 2 ps of the block's own). The drop was run only with the command's macro power, which is higher than the specification's 1.5 mW a macro, as for the other levels. The outline was not a locked goal in runs 25 to 29, so none of them checked the die area against a limit. The release runs of 1.3 (``runs/release_1_3.rst``) checked it against the goal, with the bench that has the saturation test.

@@ -310,6 +310,39 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - as run 27
      - as run 27
 
+   * - 30
+     - derivative: ``make c2-signoff`` in a fresh clone with the outline goal in its limits, from synthesis to GDS with the sign-off run, views, own checks and proofs, SIGNOFF PASS (28 passed, lock not applicable outside the project's folder), final DEF as run 27
+     - 5834dac
+     - +22.0
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 27
+     - as run 27
+
+   * - 31
+     - release 1.3: ``make signoff`` from a clean checkout, all four levels to GDS with views, own checks, proofs and sign-off runs, each SIGNOFF PASS, every final DEF as released or as run 27
+     - 9f7e800
+     - +22.0 (``fte_c2``)
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 27
+     - as run 27
+
+   * - 32
+     - release 1.3: ``signoff run signoff/fte_c2.toml --release`` on the layout of run 31, SIGNOFF PASS (29 passed, 5 not applicable)
+     - 9f7e800
+     - +22.0
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - as run 27
+     - as run 27
+
 Records of the runs that decided something:
 
 - ``first_synthesis.rst``: the first count at four columns, and the choice of ``COLUMNS``.
@@ -328,4 +361,5 @@ Records of the runs that decided something:
 - ``fte_1600.rst``: the 1.6 GHz speed grade (runs 19 to 22): the 1.1 layout's paths at 625 ps, the trial, attempt 1 and its sign-off; ``signoff_fte_1600_excerpt.txt`` holds the verdict lines of runs 21 and 22.
 - ``release_1_2.rst``: the release 1.2 runs (23 and 24) from a clean checkout, with the release run's verdict lines and figures, and ``rules_report_release_1_2.txt``, the rules report of the grade's layout.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
-- ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, and the first full pass with its sign-off run; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
+- ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, the first full pass with its sign-off run, and the test of the overflow count at saturation; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
+- ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
