@@ -211,7 +211,7 @@ Scan shift, the time base and the resets are as in ``fte``: the reset lengths ar
 Derivative fte_c2
 -----------------
 
-The derivative ``fte_c2`` is the function of release 1.1 at two test columns, through its first full pass and its RTL freeze but not yet signed off or released. It has the ports, pin layers and pin order of ``fte`` on the edges of a smaller outline, the clocks, modes, resets and scan of ``fte``, and the reserved M7 tracks, one in four, across its width. Figures below are those of its first full pass (run 27 in the run records) and can change at its closure.
+The derivative ``fte_c2`` is the function of release 1.1 at two test columns, signed off within its frozen outline and released as 1.3. It has the ports, pin layers and pin order of ``fte`` on the edges of a smaller outline, the clocks, modes, resets and scan of ``fte``, and the reserved M7 tracks, one in four, across its width. Figures below are those of release 1.3 (``make signoff`` and the release run on commit 9f7e800, runs 31 and 32 in the run records), whose layout is that of its first full pass (run 27) byte for byte. Its hand-off views are written by ``make c2-views`` under ``build/fte_c2/views``.
 
 .. list-table::
    :header-rows: 1

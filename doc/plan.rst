@@ -661,6 +661,8 @@ die          167.94     83.97       14,102
 core         165.78     81.81       13,562
 ============ ========== =========== ============
 
+The die area is a goal of the derivative's locked limits (at most 14,102 um²), and release 1.3 is signed off within it.
+
 Verification
 ------------
 
