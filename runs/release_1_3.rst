@@ -140,7 +140,7 @@ The project's own checks in ``make signoff`` on the derivative's layout: the flo
 
 The band figure of the floorplan check is 63.8% on the placed design that the release rebuilds, where the record of run 27 gave 63.1%. That figure came from the check of an earlier placement, whose log was kept. The placed design that the final DEF of run 27 grew from gives 63.8%, as in run 31. Both are within the limit of 65%.
 
-CI (``.ci/run`` in a fresh clone of commit 9f7e800, with an empty HOME and an emptied build folder) passed in 25 min 48 s, beside run 31. It rebuilt all four final DEFs as in the table above.
+CI (``.ci/run`` in a fresh clone of commit 9f7e800, with an empty HOME and an emptied build folder) passed in 25 min 48 s, beside run 31, and again at commit 3b4d5d5 (documents only since 9f7e800) in 23 min 32 s on an otherwise idle machine. Both rebuilt all four final DEFs as in the table above.
 
 Open and not checked
 --------------------
