@@ -47,6 +47,8 @@ Every layout came out byte for byte as before:
 
 ``runs/signoff.csv`` holds the derivative's figures from the ``--record`` run 28, with which the release run compared its own (record, 20 of 20 items). The command takes ``--release`` and ``--record`` only in separate runs, and run 28's rows stand for the same layout, so no new ``--record`` run was made.
 
+The verdict lines of all four levels in run 31 are in ``runs/signoff_release_1_3_excerpt.txt``.
+
 Verdict lines of the release run::
 
     N/A   frozen       the configuration freezes nothing

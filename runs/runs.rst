@@ -362,4 +362,4 @@ Records of the runs that decided something:
 - ``release_1_2.rst``: the release 1.2 runs (23 and 24) from a clean checkout, with the release run's verdict lines and figures, and ``rules_report_release_1_2.txt``, the rules report of the grade's layout.
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
 - ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, the first full pass with its sign-off run, and the test of the overflow count at saturation; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
-- ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
+- ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, ``signoff_release_1_3_excerpt.txt``, the verdict lines of every level in run 31, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
