@@ -648,3 +648,61 @@ c2-signoff: c2
 	signoff run signoff/$(C2).toml -j 8 --out build/signoff/$(C2)
 	@$(c2_make) check-floorplan
 	$(MAKE) c2-views c2-checks c2-equivalence
+
+# ---------------------------------------------------------------------------
+# Statistics saturation: the saturation bench on the sources of every level, and on copies whose counters wrap or
+# saturate one count early, which it must catch
+# ---------------------------------------------------------------------------
+
+SATURATION := build/saturation
+SATURATION_SHORT := bit_errors
+SATURATION_LONG := errored_blocks,data_blocks
+SATURATION_LEVELS := fte $(ECO) $(GRADE) $(C2)
+saturation_design = $(if $(filter fte,$(1)),$(DESIGN),build/$(1)/design.json)
+saturation_runs = python3 scripts/saturation_runs.py --build '$(SATURATION_BUILD)' --label $(1) --design $(2) --tests $(3) \
+	--out $(SATURATION)/$(4) --jobs $(5)
+
+# Runs of each changed copy: a column counter's copy runs its counter's test, a read sum's copy every test
+SATURATION_VARIANTS := column_wrap_bit_errors column_wrap_errored column_wrap_data column_early_bit_errors \
+	column_early_errored column_early_data sum_wrap sum_early
+saturation_variant_tests = $(if $(filter sum_%,$(1)),bit_errors$(comma)errored_blocks$(comma)data_blocks,$(if \
+	$(filter %_bit_errors,$(1)),bit_errors,$(if $(filter %_errored,$(1)),errored_blocks,data_blocks)))
+comma := ,
+
+.PHONY: saturation saturation-long saturation-faults
+
+# The short run on every level, then on the base level's copies whose column bit-error counter or read sum wraps
+saturation: eco-sources grade-sources c2-sources
+	@rm -rf $(SATURATION)/short
+	@$(MAKE) --no-print-directory $(addprefix saturation-short-,$(SATURATION_LEVELS))
+	python3 scripts/saturation_variants.py --rtl-dir rtl --out $(SATURATION)/short/variants column_wrap_bit_errors sum_wrap
+	@$(call saturation_runs,fte-column_wrap_bit_errors,$(DESIGN),$(SATURATION_SHORT),short/fte-column_wrap_bit_errors,1) \
+		--rtl-dir $(SATURATION)/short/variants/column_wrap_bit_errors --expect-fail
+	@$(call saturation_runs,fte-sum_wrap,$(DESIGN),$(SATURATION_SHORT),short/fte-sum_wrap,1) \
+		--rtl-dir $(SATURATION)/short/variants/sum_wrap --expect-fail
+
+saturation-short-%:
+	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_SHORT),short/$*,1)
+
+# Every run on every level, four levels with two runs each side by side; outside CI
+saturation-long: eco-sources grade-sources c2-sources
+	@rm -rf $(SATURATION)/long
+	$(MAKE) -j 4 --output-sync=target $(addprefix saturation-long-,$(SATURATION_LEVELS))
+
+saturation-long-%:
+	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_SHORT)$(comma)$(SATURATION_LONG),long/$*,2)
+
+# Every changed copy of the base level and of the derivative, three copies at a time; outside CI
+saturation-faults: c2-sources
+	@rm -rf $(SATURATION)/faults
+	python3 scripts/saturation_variants.py --rtl-dir rtl --out $(SATURATION)/faults/variants/fte
+	python3 scripts/saturation_variants.py --rtl-dir $(C2_DIR)/rtl --out $(SATURATION)/faults/variants/$(C2)
+	$(MAKE) -j 3 --output-sync=target $(foreach level,fte $(C2),$(addprefix saturation-fault-$(level)-,$(SATURATION_VARIANTS)))
+
+saturation-fault-fte-%:
+	@$(call saturation_runs,fte-$*,$(DESIGN),$(call saturation_variant_tests,$*),faults/fte-$*,3) \
+		--rtl-dir $(SATURATION)/faults/variants/fte/$* --expect-fail
+
+saturation-fault-$(C2)-%:
+	@$(call saturation_runs,$(C2)-$*,$(C2_DIR)/design.json,$(call saturation_variant_tests,$*),faults/$(C2)-$*,3) \
+		--rtl-dir $(SATURATION)/faults/variants/$(C2)/$* --expect-fail
