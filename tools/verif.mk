@@ -23,3 +23,8 @@ EQUIVALENCE_LAYOUT_JOB = $(call equivalence_job,tools/eqcheck_layout_job.yaml,$(
 
 # The check itself, run in the job's folder; only exit 0 is a pass
 EQUIVALENCE_CHECK = eqcheck --config job.yaml
+
+# Saturation bench, compiled to a program of its own: the script fills in {dir}, {top} and {files}
+SATURATION_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 1 --Mdir {dir} --top-module {top} \
+	-o bench -Itb/models -Itb {files}
