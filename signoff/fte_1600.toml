@@ -22,6 +22,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["build/fte_eco1/tb/models/fakeregfile_64x64.sv"]
 
+# Statistics counters at saturation: the bit-error runs are short enough for coverage and mutants
+[[extra_bench]]
+top = "fte_saturation_tb"
+files = ["build/fte_eco1/tb/models/fakeregfile_64x64.sv", "build/fte_eco1/tb/models/icg_model.sv", "build/fte_eco1/tb/fte_saturation_tb.sv"]
+plusargs = ["+test=bit_errors"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
