@@ -191,12 +191,14 @@ formal:
 .PHONY: test ci-flow
 
 # Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, the
-# same at the grade's clock, and the derivative's bench with its coverage and mutants
+# same at the grade's clock, the derivative's bench with its coverage and mutants, and the short saturation run on
+# every level
 test: eco-sources grade-sources c2-sources
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 4 --out build/signoff/$(GRADE).test
 	signoff run signoff/$(C2).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(C2).test
+	$(MAKE) saturation
 
 # The base flow with the ECO, the grade's flow and the derivative's flow, side by side at full size, each with
 # its checks
