@@ -720,7 +720,42 @@ Test                     Run                                   What it covers
 ``overflow_saturation``  ``+test=distance``                    33,000 cycles at two drops a cycle, the overflow count read at exactly 65,535, then exactly the drops made after that read
 ======================== ===================================== =====================================================================================================
 
-The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review. No run reaches the saturation of the statistics counters (24 and 20 bits a column and interval), which would take more than a million errored blocks of one client in one interval, so the coverage reports leave their three saturating branches uncovered at every level.
+The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review.
+
+Statistics counters at saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second bench of the same top, ``tb/fte_saturation_tb.sv``, takes the statistics counters to their largest values (24 bits for data blocks, 20 for errored blocks and bit errors) on the block's ports, at every level. It is written from Interface of the FlexE client test engine, sections Statistics and Management commands, and computes every expected value from them, not from the reference model. It reads the number of columns from the status word and gives every counted cycle exactly one tested lane per column, in lanes 0 and up, so that the allocation pointer stays where it is and each lane meets the same column for the whole run (Test columns). Command blocks go only into cycles without a tested lane. Every client is in check mode, and the bench builds each data block from the bits it has already sent, so that a block carries exactly the bit errors it chooses and three errored blocks followed by a clean one keep the checker locked. Counted traffic stops 150 cycles before each strobe and starts again 150 cycles after it.
+
+Each of its three runs takes one counter through five tests, with exact expected values:
+
+==== ========================================================================================================================
+Test What it reaches
+==== ========================================================================================================================
+T1   One client in one column 48 blocks' counts past the largest value, with its blocks at least 8 cycles apart around the
+     crossing, so that the add reads the stored sum. The read returns exactly the largest value.
+T2   One client in every column, each column below the largest value and their sum past it. The read returns exactly the
+     largest value.
+T3   One client in one column across the largest value with a block in every cycle, so that the sums forwarded inside the
+     read-modify-write pipeline cross it. The read returns exactly the largest value.
+T4   A strobe closes the interval of T1 and T3 while both are saturated. That frozen interval still reads the largest value
+     after counts of the next, and the next interval reads exactly the counts of 1,200 further blocks.
+T5   One client in one column at exactly one below the largest value. The read returns that value.
+==== ========================================================================================================================
+
+At four columns T1, T2, T3 and T5 share the first interval on the four lanes. At two columns T2 needs both lanes, so T2 and T5 take the second interval.
+
+================== ================= ========================= =============================================================
+Run                Counter           Cycles, four / two        Where it runs
+                                     columns
+================== ================= ========================= =============================================================
+``bit_errors``     bit errors        51,389 / 96,541           extra bench of every level's sign-off configuration, and
+                                                               ``make saturation`` in ``make test``
+``errored_blocks`` errored blocks    1,577,984 / 3,029,034     ``make saturation-long``
+``data_blocks``    data blocks       17,042,259 / 33,819,474   ``make saturation-long``
+================== ================= ========================= =============================================================
+
+The project's simulator runs this bench at about 32,000 cycles a second at four columns and 42,000 at two, with one thread (run 33), so the longest run, data blocks at two columns, takes 13.5 minutes. Every test therefore runs on the block's ports, and no bench of the statistics block alone is needed. The sign-off command repeats the bench runs many times for its mutants, so only the bit-error run, about a second long, is its extra bench. The errored-block and data-block runs reach their own saturating branches, but the command's coverage does not count them. ``make saturation-faults`` runs every test on copies of the RTL whose column counter or read sum wraps, or saturates one count early, and each copy must be caught.
 
 .. |columns| replace:: 4 (51,917 cells at the first synthesis, the run record of the first synthesis)
 .. |outline| replace:: 224 x 112 um (core 221.83 x 109.62 um), which gives 62.8% with 8,713.0 um² of cells after the scan swap and 930.1 um² of padding (the run record of the first placement)

@@ -343,6 +343,39 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - as run 27
      - as run 27
 
+   * - 33
+     - statistics saturation: ``make saturation-long``, the saturation bench's three runs on the sources of every level, each passed (simulation only, no layout)
+     - c5cf8e7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - 34
+     - statistics saturation: ``make saturation-faults``, every run on copies of ``fte`` and ``fte_c2`` whose column counter or read sum wraps or saturates early, each caught (simulation only)
+     - b65263e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - 35
+     - statistics saturation: ``signoff run --only lock,design,bench,coverage,mutants`` on every level with the bit-error run as an extra bench, each PARTIAL with its five checks passed
+     - b65263e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records of the runs that decided something:
 
 - ``first_synthesis.rst``: the first count at four columns, and the choice of ``COLUMNS``.
@@ -363,3 +396,4 @@ Records of the runs that decided something:
 - ``signoff_run7_excerpt.txt``: the verdict lines of run 7. ``signoff.csv`` holds the figures that the command's ``--record`` wrote in run 9.
 - ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, the first full pass with its sign-off run, and the test of the overflow count at saturation; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
 - ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, ``signoff_release_1_3_excerpt.txt``, the verdict lines of every level in run 31, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
+- ``saturation.rst``: the statistics counters at saturation (runs 33 to 35): the saturation bench's runs on every level with their cycles and times, the copies whose counters wrap or saturate early and the lines that caught them, and the command's coverage before and after.
