@@ -87,6 +87,11 @@ Level        Lines                         Branches, before and after    Mutants
 
 The bit-error branch (line 149) is now covered at every level. The data-block and errored-block branches (lines 147 and 148) are reached by the long runs, which the command does not count, so its report still lists them. The surviving mutants are those of the releases, and no mutant of the command's draw lies in the saturation logic, so the mutant score does not measure these tests. The command notes that a release counts the design's own bench alone, and by it alone every level gives the figures of its release (98.3% of branches, 98.5% in ``fte_c2``). The run on ``fte`` was made at commit c5cf8e7 and the others at b65263e, which adds ``make saturation`` to ``make test`` and leaves the sources as they were.
 
+CI
+--
+
+A rehearsal of ``.ci/run`` at commit b65263e, in a fresh clone with an empty HOME and an emptied build folder, passed in 21 min 51 s (``make test`` with the extra bench and ``make saturation`` took about 10 minutes), and rebuilt the final DEFs of ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` byte for byte as released (d4bcc1086f67..., 68f971e7ae43..., a0011252ad09..., bfefb3616457...). ``signoff lock`` passes, with the derivative's three patches among the 31 locked files.
+
 What was not run
 ----------------
 
