@@ -191,8 +191,8 @@ formal:
 .PHONY: test ci-flow
 
 # Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, the
-# same at the grade's clock, the derivative's bench with its coverage and mutants, and the short saturation run on
-# every level
+# same at the grade's clock, the derivative's bench with its coverage and mutants, and the saturation runs that fit
+# CI on every level
 test: eco-sources grade-sources c2-sources
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
 	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
@@ -657,8 +657,8 @@ c2-signoff: c2
 # ---------------------------------------------------------------------------
 
 SATURATION := build/saturation
-SATURATION_SHORT := bit_errors
-SATURATION_LONG := errored_blocks,data_blocks
+SATURATION_CI_RUNS := bit_errors,errored_blocks
+SATURATION_ALL_RUNS := bit_errors,errored_blocks,data_blocks
 SATURATION_LEVELS := fte $(ECO) $(GRADE) $(C2)
 saturation_design = $(if $(filter fte,$(1)),$(DESIGN),build/$(1)/design.json)
 saturation_runs = python3 scripts/saturation_runs.py --build '$(SATURATION_BUILD)' --label $(1) --design $(2) --tests $(3) \
@@ -673,18 +673,19 @@ comma := ,
 
 .PHONY: saturation saturation-long saturation-faults
 
-# The short run on every level, then on the base level's copies whose column bit-error counter or read sum wraps
+# The runs that fit CI on every level, four levels side by side, then the bit-error run on the base level's copies
+# whose column counter or read sum wraps
 saturation: eco-sources grade-sources c2-sources
 	@rm -rf $(SATURATION)/short
-	@$(MAKE) --no-print-directory $(addprefix saturation-short-,$(SATURATION_LEVELS))
+	@$(MAKE) -j 4 --no-print-directory --output-sync=target $(addprefix saturation-short-,$(SATURATION_LEVELS))
 	python3 scripts/saturation_variants.py --rtl-dir rtl --out $(SATURATION)/short/variants column_wrap_bit_errors sum_wrap
-	@$(call saturation_runs,fte-column_wrap_bit_errors,$(DESIGN),$(SATURATION_SHORT),short/fte-column_wrap_bit_errors,1) \
+	@$(call saturation_runs,fte-column_wrap_bit_errors,$(DESIGN),bit_errors,short/fte-column_wrap_bit_errors,1) \
 		--rtl-dir $(SATURATION)/short/variants/column_wrap_bit_errors --expect-fail
-	@$(call saturation_runs,fte-sum_wrap,$(DESIGN),$(SATURATION_SHORT),short/fte-sum_wrap,1) \
+	@$(call saturation_runs,fte-sum_wrap,$(DESIGN),bit_errors,short/fte-sum_wrap,1) \
 		--rtl-dir $(SATURATION)/short/variants/sum_wrap --expect-fail
 
 saturation-short-%:
-	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_SHORT),short/$*,1)
+	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_CI_RUNS),short/$*,1)
 
 # Every run on every level, four levels with two runs each side by side; outside CI
 saturation-long: eco-sources grade-sources c2-sources
@@ -692,7 +693,7 @@ saturation-long: eco-sources grade-sources c2-sources
 	$(MAKE) -j 4 --output-sync=target $(addprefix saturation-long-,$(SATURATION_LEVELS))
 
 saturation-long-%:
-	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_SHORT)$(comma)$(SATURATION_LONG),long/$*,2)
+	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_ALL_RUNS),long/$*,2)
 
 # Every changed copy of the base level and of the derivative, three copies at a time; outside CI
 saturation-faults: c2-sources
