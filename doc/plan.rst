@@ -749,13 +749,14 @@ At four columns T1, T2, T3 and T5 share the first interval on the four lanes. At
 Run                Counter           Cycles, four / two        Where it runs
                                      columns
 ================== ================= ========================= =============================================================
-``bit_errors``     bit errors        51,389 / 96,541           extra bench of every level's sign-off configuration, and
-                                                               ``make saturation`` in ``make test``
-``errored_blocks`` errored blocks    1,577,984 / 3,029,034     ``make saturation-long``
+``bit_errors``     bit errors        51,389 / 96,541           extra bench of every level's sign-off configuration,
+                                                               ``make saturation`` and ``make saturation-long``
+``errored_blocks`` errored blocks    1,577,984 / 3,029,034     ``make saturation`` in ``make test``, and
+                                                               ``make saturation-long``
 ``data_blocks``    data blocks       17,042,259 / 33,819,474   ``make saturation-long``
 ================== ================= ========================= =============================================================
 
-The project's simulator runs this bench at about 32,000 cycles a second at four columns and 42,000 at two, with one thread (run 33), so the longest run, data blocks at two columns, takes 13.5 minutes. Every test therefore runs on the block's ports, and no bench of the statistics block alone is needed. The sign-off command repeats the bench runs many times for its mutants, so only the bit-error run, about a second long, is its extra bench. The errored-block and data-block runs reach their own saturating branches, but the command's coverage does not count them. ``make saturation-faults`` runs every test on copies of the RTL whose column counter or read sum wraps, or saturates one count early, and each copy must be caught.
+The project's simulator runs this bench at about 32,000 cycles a second at four columns and 42,000 at two, with one thread (run 33), so the longest run, data blocks at two columns, takes 13.5 minutes. Every test therefore runs on the block's ports, and no bench of the statistics block alone is needed. The sign-off command repeats the bench runs many times for its mutants, so only the bit-error run, about a second long, is its extra bench. The errored-block run takes about a minute and runs in CI with it. The data-block run takes 9 to 14 minutes and runs only in ``make saturation-long``, outside CI. The errored-block and data-block runs reach their own saturating branches, but the command's coverage does not count them. ``make saturation-faults`` runs every test on copies of the RTL whose column counter or read sum wraps, or saturates one count early, and each copy must be caught.
 
 .. |columns| replace:: 4 (51,917 cells at the first synthesis, the run record of the first synthesis)
 .. |outline| replace:: 224 x 112 um (core 221.83 x 109.62 um), which gives 62.8% with 8,713.0 um² of cells after the scan swap and 930.1 um² of padding (the run record of the first placement)

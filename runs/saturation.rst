@@ -90,6 +90,8 @@ The bit-error branch (line 149) is now covered at every level. The data-block an
 CI
 --
 
+``make test`` ends with ``make saturation``. From commit 4bcf400 it runs the bit-error and errored-block runs on the sources of every level, the four levels side by side, and then the bit-error run on the two wrapping copies of ``fte``, in 1 min 13 s. The data-block run stays outside CI.
+
 A rehearsal of ``.ci/run`` at commit b65263e, in a fresh clone with an empty HOME and an emptied build folder, passed in 21 min 51 s (``make test`` with the extra bench and ``make saturation`` took about 10 minutes), and rebuilt the final DEFs of ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` byte for byte as released (d4bcc1086f67..., 68f971e7ae43..., a0011252ad09..., bfefb3616457...). ``signoff lock`` passes, with the derivative's three patches among the 31 locked files.
 
 What was not run
