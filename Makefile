@@ -190,14 +190,23 @@ formal:
 
 .PHONY: test ci-flow
 
-# Lock, design description, bench runs, coverage and mutants, then the bench of the ECO's patched copies, the
-# same at the grade's clock, the derivative's bench with its coverage and mutants, and the saturation runs that fit
+# Lock, design description, bench runs, coverage and mutants on fte and on the derivative's patched copies, side by
+# side with the bench of the ECO's patched copies, the same at the grade's clock, and the saturation runs that fit
 # CI on every level
 test: eco-sources grade-sources c2-sources
+	$(MAKE) -j 3 --output-sync=target test-fte test-c2 test-copies
+
+.PHONY: test-fte test-c2 test-copies
+
+test-fte:
 	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
-	signoff run signoff/$(ECO).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO).test
-	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 4 --out build/signoff/$(GRADE).test
+
+test-c2:
 	signoff run signoff/$(C2).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(C2).test
+
+test-copies:
+	signoff run signoff/$(ECO).toml --only lock,design,bench -j 2 --out build/signoff/$(ECO).test
+	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 2 --out build/signoff/$(GRADE).test
 	$(MAKE) saturation
 
 # The base flow with the ECO, the grade's flow and the derivative's flow, side by side at full size, each with
