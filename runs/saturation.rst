@@ -90,9 +90,23 @@ The bit-error branch (line 149) is now covered at every level. The data-block an
 CI
 --
 
-``make test`` ends with ``make saturation``. From commit 4bcf400 it runs the bit-error and errored-block runs on the sources of every level, the four levels side by side, and then the bit-error run on the two wrapping copies of ``fte``, in 1 min 13 s. The data-block run stays outside CI.
+``make test`` runs ``make saturation``. From commit 4bcf400 that runs the bit-error and errored-block runs on the sources of every level, the four levels side by side, and then the bit-error run on the two wrapping copies of ``fte``, in 1 min 13 s. The data-block run stays outside CI.
 
-A rehearsal of ``.ci/run`` at commit b65263e, in a fresh clone with an empty HOME and an emptied build folder, passed in 21 min 51 s (``make test`` with the extra bench and ``make saturation`` took about 10 minutes), and rebuilt the final DEFs of ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` byte for byte as released (d4bcc1086f67..., 68f971e7ae43..., a0011252ad09..., bfefb3616457...). ``signoff lock`` passes, with the derivative's three patches among the 31 locked files.
+Rehearsals of ``.ci/run`` in a fresh clone with an empty HOME and an emptied build folder all passed and rebuilt the final DEFs of ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` byte for byte as released (d4bcc1086f67..., 68f971e7ae43..., a0011252ad09..., bfefb3616457...):
+
+========= ============ ======================================================================================
+Commit    Time         Conditions
+========= ============ ======================================================================================
+b65263e   21 min 51 s  bit-error run only in ``make saturation``, ``make test`` one check after the other
+                       (about 10 minutes), the first ten minutes beside other simulation runs
+4bcf400   33 min 1 s   errored-block run added, ``make test`` 13 minutes, on a machine that ran about half as
+                       fast (the same bit-error run took 2.1 to 2.2 s against 1.1 to 1.5 s before, and the
+                       proofs twice as long)
+edde10f   38 min 4 s   documents only after 4bcf400, the machine still about half as fast
+65072ae   27 min 32 s  ``make test`` with its checks side by side (about 7.5 minutes), the flows at the slower speed
+========= ============ ======================================================================================
+
+The machine's speed changed between the rehearsals, which accounts for most of their spread. To keep CI within its budget ``make test`` now runs the function checks of ``fte`` and of the derivative side by side with the rest (65072ae). ``signoff lock`` passes, with the derivative's three patches among the 31 locked files.
 
 What was not run
 ----------------
