@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the requirements and the plan. Each row gives a failing case that they worked through, its severity, the fix that the plan and the specification now carry, and the test or run that covers it. Rows S1 to S5 come from a second reading of the plan against the requirements. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed before any design work, with only the requirements and the plan as its input. Each row gives a failing case that the review worked through, its severity, the fix that the plan and the specification now carry, and the test or run that covers it. Rows S1 to S5 come from a second pass of the review, which held the plan against the requirements. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ One limitation is left in the specification rather than fixed. A client written 
 Functional ECO 1
 ----------------
 
-The change of Functional ECO 1 in the plan was reviewed the same way, by a reader who had the requirements, the plan's ECO section, the specification's client table and mode change rules, and the RTL patch of its second form (a generate copy in each calendar entry and a term of the entry's own registers joined at each handled register). The reader found no functional fault. Every calendar entry's handled copy equals the client table's bit of its client after any order of writes, a calendar write and a client write never come in one cycle, and the new term only keeps a bit that is already set. The reader's own simulation of the rule (300,000 random cycles on the patched unit, and on the form that the ECO now takes) gave no mismatch, and the same bench failed on the 1.0 unit. The rows below are the faults found in the second form's timing and budgets, with what the present form does about each.
+The change of Functional ECO 1 in the plan was reviewed the same way. The review was given the requirements, the plan's ECO section, the specification's client table and mode change rules, and the RTL patch of its second form (a generate copy in each calendar entry and a term of the entry's own registers joined at each handled register), and it found no functional fault. Every calendar entry's handled copy equals the client table's bit of its client after any order of writes, a calendar write and a client write never come in one cycle, and the new term only keeps a bit that is already set. The review's own simulation of the rule (300,000 random cycles on the patched unit, and on the form that the ECO now takes) gave no mismatch, and the same bench failed on the 1.0 unit. The rows below are the faults found in the second form's timing and budgets, with what the present form does about each.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The change of Functional ECO 1 in the plan was reviewed the same way, by a reade
 Speed grade
 -----------
 
-The speed grade of the plan was reviewed by one reader who had the requirements, the plan, the grade's job and limits, and the measured figures of the released layout, and who worked the grade's budgets through at 625 ps. Every path estimate of Budgets fits, the tightest (the loop) at about 544 ps, but the 1.1 layout's worst path takes 663.4 ps, so the grade must recover about 38 ps on the measured paths. The reader also found within budget the context read (about 437 ps), the stage 2 calendar read (about 449 ps), the ingress path (+199 ps), the egress path after the tree (+107 ps), the lane buses' tracks in the band (84% of the usable M4 and M6 tracks), the macros' hold lead, hold at FF and scan shift (which do not depend on the period), the power (about 306 mW) and static drop (about 1.55% on VDD) at 1.6 GHz, and the SLVT headroom (about 7,700 cells).
+The speed grade of the plan was reviewed with the requirements, the plan, the grade's job and limits, and the measured figures of the released layout as its input, and the review worked the grade's budgets through at 625 ps. Every path estimate of Budgets fits, the tightest (the loop) at about 544 ps, but the 1.1 layout's worst path takes 663.4 ps, so the grade must recover about 38 ps on the measured paths. The review also found within budget the context read (about 437 ps), the stage 2 calendar read (about 449 ps), the ingress path (+199 ps), the egress path after the tree (+107 ps), the lane buses' tracks in the band (84% of the usable M4 and M6 tracks), the macros' hold lead, hold at FF and scan shift (which do not depend on the period), the power (about 306 mW) and static drop (about 1.55% on VDD) at 1.6 GHz, and the SLVT headroom (about 7,700 cells).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ The speed grade of the plan was reviewed by one reader who had the requirements,
 Derivative fte_c2
 -----------------
 
-The derivative of the plan (two test columns with the overflow path) was reviewed by one reader who had the requirements and the whole plan with its derivative section, and who worked it through ordinary traffic, bursts, mode changes and budgets. The rows below are the faults found, with the fix that the plan and the specification now carry. The bench runs are those of the derivative's design description, named by their plusargs, and each named test also runs alone by its name.
+The derivative of the plan (two test columns with the overflow path) was reviewed with the requirements and the whole plan with its derivative section as its input, and the review worked it through ordinary traffic, bursts, mode changes and budgets. The rows below are the faults found, with the fix that the plan and the specification now carry. The bench runs are those of the derivative's design description, named by their plusargs, and each named test also runs alone by its name.
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +212,4 @@ The derivative of the plan (two test columns with the overflow path) was reviewe
      - None needed for the function: a client that has been written to generate stays handled until the next core reset (release 1.1) and stays in the generate class, so at two columns it keeps taking a column and counts toward the bound.
      - test ``pass_mid_frame`` (run ``+test=config_race +then=pass_mid_frame``): a generate client written to pass in mid-frame leaves a whole frame, then idles, then its blocks unchanged, and its lanes count in the load (one drop a round where the bench puts it over the bound)
 
-The reader also found within budget the context read at two columns (about 390 ps), the loop with its smaller bypass (about 500 ps), the stage 2, ingress and egress paths, 296 pins on about 85 um of M4 (one pin every six tracks), the lane buses (560 wires against about 1,050 M4 and M6 tracks in a 29 um band and about 875 M6 tracks over the macro rows), and the outline estimate (170 x 85 um holds about 36,800 padded cells at the density of ``fte``). No failure was shown in the shortened formatting path.
+The review also found within budget the context read at two columns (about 390 ps), the loop with its smaller bypass (about 500 ps), the stage 2, ingress and egress paths, 296 pins on about 85 um of M4 (one pin every six tracks), the lane buses (560 wires against about 1,050 M4 and M6 tracks in a 29 um band and about 875 M6 tracks over the macro rows), and the outline estimate (170 x 85 um holds about 36,800 padded cells at the density of ``fte``). No failure was shown in the shortened formatting path.

@@ -127,7 +127,7 @@ On commit da10b9a, with the same layout and bench, ``signoff run signoff/fte_c2.
 Overflow count at saturation
 ----------------------------
 
-No run reached the overflow count's saturation at 65,535, and the coverage of run 29 listed its saturating branch (``fte_handler.sv`` line 193) as not covered. The test ``overflow_saturation``, chained onto the run ``+test=distance +then=adjacent``, maps every slot of calendar B to a tested client with every lane valid, so each cycle brings four tested lanes. Even cycles of the round carry generate client 30 on all four lanes, odd cycles check clients 31 and 32 on two lanes each. Once two lanes wait, each cycle serves two, keeps two waiting and drops two: client 30 loses lanes 2 and 3 of its cycles as error blocks and client 32 its two lanes unchanged, while client 31 always waits and is never dropped. Each overflow read takes lane 3 of its cycle, so that cycle drops one lane. A read in cycle r1 after one in cycle r0 therefore returns 2(r1 - r0) - 1, counted by hand and compared with the model's tally. The test clears the count, runs 33,000 cycles (65,999 drops, 464 past saturation), requires exactly 65,535, runs 500 cycles more and requires exactly 999. Client 31 must end locked with no bit error, client 30's stream whole apart from its error blocks, and the counters of all three clients as the model gives them.
+No run reached the overflow count's saturation at 65,535, and the coverage of run 29 listed its saturating branch (``fte_handler.sv`` line 193) as not covered. The test ``overflow_saturation``, chained onto the run ``+test=distance +then=adjacent``, maps every slot of calendar B to a tested client with every lane valid, so each cycle brings four tested lanes. Even cycles of the round carry generate client 30 on all four lanes, odd cycles check clients 31 and 32 on two lanes each. Once two lanes wait, each cycle serves two, keeps two waiting and drops two: client 30 loses lanes 2 and 3 of its cycles as error blocks and client 32 its two lanes unchanged, while client 31 always waits and is never dropped. Each overflow read takes lane 3 of its cycle, so that cycle drops one lane. A read in cycle r1 after one in cycle r0 therefore returns 2(r1 - r0) - 1, which the test computes from the two read cycles and compares with the model's tally. The test clears the count, runs 33,000 cycles (65,999 drops, 464 past saturation), requires exactly 65,535, runs 500 cycles more and requires exactly 999. Client 31 must end locked with no bit error, client 30's stream whole apart from its error blocks, and the counters of all three clients as the model gives them.
 
 On the derivative's RTL the run passes::
 

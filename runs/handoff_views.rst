@@ -46,7 +46,7 @@ The block has 400,797 shapes on M1, 836,934 on M2, 723,340 on M3, 338,379 on M4,
       FAIL  block_spacing reserved M7 tracks that the block's own shapes come too near: 1
             net data (5.120 1.199) (5.152 1.501) over the track at x 5.136
 
-As a trial of the channels in a router, on the first layout, a scratch top of 240 x 130 um held the abstract at (8, 9) um, with two nets from the north edge to the south edge on M6 and M7, one on the reserved track at 33.616 um and one on the track beside it. With the edited abstract the detailed router ran the first straight across the block (129.97 um of wire) and the second with a jog to a reserved track above and below the block (130.35 um), with no violation. With the router's abstract both nets went round the block (182.8 and 183.1 um). That trial was run by hand in the build folder and has no make target.
+As a trial of the channels in a router, on the first layout, a scratch top of 240 x 130 um held the abstract at (8, 9) um, with two nets from the north edge to the south edge on M6 and M7, one on the reserved track at 33.616 um and one on the track beside it. With the edited abstract the detailed router ran the first straight across the block (129.97 um of wire) and the second with a jog to a reserved track above and below the block (130.35 um), with no violation. With the router's abstract both nets went round the block (182.8 and 183.1 um). That trial ran in the build folder and has no make target.
 
 Parasitics, constraints and netlist
 -----------------------------------

@@ -91,7 +91,7 @@ stuck_low    read enable B stuck at 0  fail     FAIL at step 5, counter read val
     stuck_low: DONE (FAIL, rc=0)
 
 The mutant lies in column 0, but every column instantiates the same module, so the proof covers all of them.
-A copy of the RTL with the mutant, built by hand with Verilator, also passed all 12 bench runs.
+A copy of the RTL with the mutant, built with Verilator outside the make targets, also passed all 12 bench runs.
 
 Mutant 31, equivalent by argument
 ---------------------------------
@@ -104,7 +104,7 @@ any column. A counter read returns the handler's sum over the columns, and each 
 saturate at the same width, so the split of a client's counts between the columns does not change what a read
 returns.
 
-Two copies of the RTL were built by hand with Verilator and run with all 12 bench runs: the mutant, and a copy
+Two copies of the RTL were built with Verilator outside the make targets and run with all 12 bench runs: the mutant, and a copy
 whose pointer is scrambled by a 16-bit LFSR in every cycle. Both passed every run. No formal proof of this
 mutant was run, because it would need the whole design (lookup, all four columns, the context store and the
 command handler) in one miter, so the equivalence rests on the argument and these runs.

@@ -3,7 +3,7 @@ Statistics counters at saturation
 
 Until these runs no bench run took a statistics counter to its largest value (24 bits for data blocks, 20 for errored blocks and bit errors, a client, column and interval). The coverage of every level listed the three saturating branches of ``fte_stats.sv`` (lines 147 to 149) as not reached, so a counter that wrapped instead of saturating would have passed the bench. In the field a fully errored check client takes one column's bit-error count to its largest value within milliseconds and its data-block count within a fraction of a second, so saturation is normal operation.
 
-The saturation bench (``tb/fte_saturation_tb.sv``, plan section Verification, Statistics counters at saturation) was written from Interface of the FlexE client test engine, sections Statistics and Management commands, by an engineer who did not write the RTL and who did not read ``fte_stats.sv`` or ``fte_handler.sv``. It runs on the block's ports and computes every expected value from the specification, not from the reference model. No RTL, locked file or layout changed for this work. The released sources, the patches in ``eco/`` and ``derivative/`` and every final DEF are as released.
+The saturation bench (``tb/fte_saturation_tb.sv``, plan section Verification, Statistics counters at saturation) was written from Interface of the FlexE client test engine, sections Statistics and Management commands, separately from the RTL and without reference to ``fte_stats.sv`` or ``fte_handler.sv``. It runs on the block's ports and computes every expected value from the specification, not from the reference model. No RTL, locked file or layout changed for this work. The released sources, the patches in ``eco/`` and ``derivative/`` and every final DEF are as released.
 
 Runs on every level (run 33)
 ----------------------------
