@@ -104,6 +104,7 @@ b65263e   21 min 51 s  bit-error run only in ``make saturation``, ``make test`` 
                        proofs twice as long)
 edde10f   38 min 4 s   documents only after 4bcf400, the machine still about half as fast
 65072ae   27 min 32 s  ``make test`` with its checks side by side (about 7.5 minutes), the flows at the slower speed
+45db359   25 min 38 s  documents only after 65072ae (the tree of 4a95d39, whose commit message alone differs)
 ========= ============ ======================================================================================
 
 The machine's speed changed between the rehearsals, which accounts for most of their spread. To keep CI within its budget ``make test`` now runs the function checks of ``fte`` and of the derivative side by side with the rest (65072ae). ``signoff lock`` passes, with the derivative's three patches among the 31 locked files.
