@@ -376,6 +376,17 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - n/a
      - n/a
 
+   * - 36
+     - sign-off at the head: ``make signoff`` in a fresh clone with an emptied build folder, all four levels to GDS with views, own checks, proofs and sign-off runs, each SIGNOFF PASS, every final DEF as released (a first attempt, ended by a machine stop before any verdict, is not counted)
+     - f3ff223
+     - +22.0 (``fte_c2``)
+     - 0
+     - +7.3 (FF, ``fte_1600``)
+     - n/a
+     - 0 router, 0 deck
+     - as released
+     - as released
+
 Records of the runs that decided something:
 
 - ``first_synthesis.rst``: the first count at four columns, and the choice of ``COLUMNS``.
@@ -397,3 +408,4 @@ Records of the runs that decided something:
 - ``fte_c2.rst``: the derivative fte_c2 (runs 25 to 29): the trial at two columns and the overflow tests failing on it, the first synthesis of the overflow RTL and its outline, the bench failure of its first form and the fix, the first full pass with its sign-off run, and the test of the overflow count at saturation; ``signoff_fte_c2_excerpt.txt`` holds the verdict lines of runs 27 to 29 and ``rules_report_fte_c2.txt`` its rules report.
 - ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, ``signoff_release_1_3_excerpt.txt``, the verdict lines of every level in run 31, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
 - ``saturation.rst``: the statistics counters at saturation (runs 33 to 35): the saturation bench's runs on every level with their cycles and times, the copies whose counters wrap or saturate early and the lines that caught them, and the command's coverage before and after.
+- ``signoff_run36.rst``: ``make signoff`` at the head (run 36) with the extra bench in every configuration: the verdict of every level, the final DEFs against the releases, the figures of every level and of the project's checks, what differs from run 31 and what the run did not cover; ``signoff_run36_excerpt.txt`` holds its verdict lines.
