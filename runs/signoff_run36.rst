@@ -207,7 +207,12 @@ What it did not cover
 - The saturation bench runs on the sources only, not on a synthesized or routed netlist; the command's gate-level simulation runs the design's own bench.
 - One seed: the four-state reset ran with seed 1 only, as in every earlier run.
 - The design-rule deck ran on the windows the command samples (56 of 276, 36 of 153 for ``fte_c2``). The drop was run only with the command's register file power, not at the specification's 1.5 mW. The register files' timing and power rest on their typical-only view with a 10% derate, so they are estimates.
-- ``make test``, ``make ci-flow`` and ``.ci/run`` are not part of this run; the CI rehearsal is recorded separately.
+- ``make test``, ``make ci-flow`` and ``.ci/run`` are not part of this run; the CI rehearsal below ran them after it.
 - The weaknesses listed in the README and the release records stand as they were; this run found no new one.
 
 ``signoff/pending`` is empty, and no check failed, so no file was changed for this run.
+
+CI rehearsal
+------------
+
+After run 36 and the commits that record it, ``.ci/run`` ran in a fresh clone of commit 86a058c (documents only since f3ff223) with an empty HOME and an emptied build folder, on an otherwise idle machine. It passed in 18 min 40 s (``ci: 2 passed, 0 failed``, exit 0): ``make test`` with every level's function checks PARTIAL as intended and the saturation runs, then ``make ci-flow``. Its final DEFs begin ``d4bcc1086f67e0dd9b69``, ``68f971e7ae4309f3f49e``, ``a0011252ad09f9be0418`` and ``bfefb3616457d865f38a``, the same as run 36's and the releases'.
