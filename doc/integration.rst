@@ -83,7 +83,7 @@ The register files' clock pins are taken from an earlier tap and lead the regist
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers inside the block, so neither edge needs timing from the chip. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``tb_rst_n`` low for at least 4 ``tb_clk`` cycles, with the clocks running. While ``rst_n`` is low, and for the first 8 cycles after it rises, the block accepts no lane block, and from the 9th rising edge after it rises every valid block is accepted. ``egr_valid`` falls as soon as ``rst_n`` falls, without a clock edge, through gating in the block, so the path from ``rst_n`` to ``egr_valid`` is asynchronous and is not timed as a ``clk`` path. What each reset does alone and with the other is given in Interface of the FlexE client test engine, Resets.
+Both resets are asserted asynchronously and released through synchronizers inside the block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``tb_rst_n`` low for at least 4 ``tb_clk`` cycles, with the clocks running. The fall of ``rst_n`` reaches ``egr_valid`` without a clock edge, so reset the logic that samples ``egr_valid`` with the same ``rst_n``, or assert ``rst_n`` in step with ``clk``. When lanes are accepted again after ``rst_n`` rises, and what each reset does alone and with the other, are given in Interface of the FlexE client test engine, Resets.
 
 Port budgets
 ------------
@@ -96,7 +96,8 @@ Ports                                 Clock      The chip's share               
 ``ing_*``                             ``clk``    inputs arrive at most 275 ps after the clock, and may   the remaining 414.65 ps                  ``BUFx2_ASAP7_75t_L``, 2 fF
                                                  change from 0 ps
 ``egr_*``                             ``clk``    345 ps before the next edge, for the path across the    outputs valid by 344.65 ps, held from    10 fF
-                                                 channel                                                 0 ps
+                                                 channel                                                 0 ps, except the fall of ``egr_valid``
+                                                                                                         when ``rst_n`` falls
 ``tb_strobe``                         ``tb_clk`` 40% of the period (1.28 ns)                            60%                                      ``BUFx2_ASAP7_75t_L``, 2 fF
 ``scan_in``, ``scan_out``,            both, in   40% of the period (2 ns)                               60%                                      ``BUFx2_ASAP7_75t_L``, 2 fF
 ``scan_en``                           ``shift``
@@ -181,7 +182,7 @@ The grade ``fte_1600`` is the function of release 1.1 closed at 1.6 GHz (625.0 p
    * - ``ing_*``: the block's share after 275 ps
      - 414.65 ps
      - 350.0 ps
-   * - ``egr_*``: outputs valid by
+   * - ``egr_*``: the block's share before the chip's 345 ps
      - 344.65 ps
      - 280.0 ps
    * - north ports in ``func``: 40% of the period

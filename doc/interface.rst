@@ -67,6 +67,8 @@ A 66b block has its sync header in bits 65 and 64 of the lane and its 64-bit pay
      - (any)
      - invalid block, taken as an other control block
 
+The header column gives the value of bits 65:64, so bit 64 is 1 in a data block.
+
 Blocks that the generator sends are:
 
 =========== ========================================================================
@@ -109,7 +111,7 @@ handled    1     the client's blocks go to a test column (read only)
 
 A client whose handled bit is set is a tested client. A write that sets mode 1 or 2 sets the handled bit. A write that sets mode 0 clears it only when the client's mode was 1 and the client has not been written to generate since the last core reset. A client that has been in generate therefore stays handled until the next core reset, because its generator must be able to finish its frame (see Mode changes), and while its mode is 0 its blocks are passed by its column.
 
-A client whose handled bit goes from 0 to 1 is marked for initialization. The first handled block of the client after the write starts from the initial context, and every block of the client in that cycle does too. Blocks that carry a clear handled bit are passed unchanged, whatever the client table says, and leave the mark in place.
+A client whose handled bit goes from 0 to 1 is marked for initialization. The first handled block of the client after the write starts from the initial context, and every block of the client in that cycle does too. Blocks that carry a clear handled bit are passed unchanged, whatever the client table says, and leave the mark in place. A write that clears the handled bit leaves the mark as it is.
 
 Client modes
 ------------
@@ -123,7 +125,7 @@ In generate mode every block of the client is replaced by the generator's output
 PRBS31
 ------
 
-The sequence is ``s[n] = s[n-31] xor s[n-28]`` (polynomial x^31 + x^28 + 1), not inverted. Bit ``i`` of the payload of a data block (bit ``i`` of the lane, 0 to 63) is ``s[m+i]``, where ``m`` counts the bits of the client's sequence sent before the block. The data blocks of all of a client's frames form one continuous sequence, and control blocks carry none of it.
+The sequence is ``s[n] = s[n-31] xor s[n-28]`` (polynomial x^31 + x^28 + 1), not inverted. Bit ``i`` of the payload of a data block (bit ``i`` of the lane, 0 to 63) is ``s[m+i]``, where ``m`` counts the sequence bits sent before the block since the client's generator started. Control blocks carry none of the sequence. The sequence is continuous while the client stays in generate, and a generator that starts again after a completed exit begins at ``s[0]``.
 
 The generator state is the 31 last bits sent, ``lfsr[k] = s[n-1-k]`` for ``k`` from 0 to 30, so that ``s[n] = lfsr[30] xor lfsr[27]``. The initial generator state is all ones, so the first data block of a client starts with ``s[0] = 0`` (``1 xor 1``), followed by the rest of the sequence that the recurrence gives.
 
@@ -188,7 +190,7 @@ A change of mode never cuts a frame, either the one being generated or an incomi
    * - length only
      - At the next frame.
 
-A checker that starts, after initialization or after leaving generate, starts with an empty history and unlocked. A generator that starts begins between frames with credit 0 and the initial PRBS state.
+A checker that starts, after initialization, after leaving generate or on a change from pass to check, starts with an empty history. A generator that starts begins between frames with credit 0 and the initial PRBS state.
 
 While a change out of generate is pending, the generator takes its rate as 0: the credit falls by 256 for each frame block and stays as it is for each idle. A client written back to generate before its exit is complete keeps its generator, and continues from that credit with the rate of the new write.
 
@@ -247,22 +249,22 @@ A strobe on ``tb_strobe`` closes the current interval. Its counts become the fro
 Snapshot strobe
 ---------------
 
-``tb_strobe`` is sampled at rising edges of ``tb_clk`` and is one ``tb_clk`` cycle wide. A strobe starts a four-phase handshake into the ``clk`` domain. A strobe that arrives while the previous handshake is still in progress is ignored. Strobes at least 12 ``tb_clk`` cycles apart are all taken. Each strobe taken increases the snapshot count in the status word by one.
+``tb_strobe`` is sampled at rising edges of ``tb_clk`` and is one ``tb_clk`` cycle wide. A strobe starts a four-phase handshake into the ``clk`` domain. A strobe fewer than 6 ``tb_clk`` cycles after a taken one is ignored, and one 6 to 11 cycles after it may be taken or ignored. Strobes at least 12 ``tb_clk`` cycles apart are all taken. Each strobe taken increases the snapshot count in the status word by one, and wraps from 65,535 to 0. ``tb_clk`` may stop, and strobes are taken again once it runs.
 
 Management commands
 -------------------
 
 Every valid data block on slot 63 is a command block, whatever blocks come before or after it. The engine writes its response into the same block, which leaves on the east edge 11 cycles later like any other block. Start, terminate and other control blocks on slot 63 are passed unchanged, so the management packets keep their framing.
 
-=========== ====== ================================================================
+=========== ====== =============================================================================
 Bits        Field  Meaning
-=========== ====== ================================================================
-7 to 0      opcode the command
+=========== ====== =============================================================================
+7 to 0      opcode the command, returned unchanged
 15 to 8     status 0 in a request. Set in the response
-23 to 16    index  a calendar slot, a client number or a counter select
+23 to 16    index  a calendar slot, a client number or a counter select, returned unchanged
 31 to 24    (none) passed unchanged
 63 to 32    data   written data in a request, read data in a response
-=========== ====== ================================================================
+=========== ====== =============================================================================
 
 The sync header of a response is ``01``.
 
@@ -303,6 +305,8 @@ The sync header of a response is ``01``.
      - unused
      - bits 7:0 COLUMNS, bit 8 counters ready, bits 31:16 snapshot count, other bits 0
 
+Index bits that a command does not name are ignored.
+
 ======= ====================================================================================
 Status  Meaning
 ======= ====================================================================================
@@ -322,7 +326,9 @@ Requests that meet on one resource in one cycle are settled as follows.
 - A calendar write to the calendar that the command's own lane names in ``ing_cal`` is refused, because that calendar is in use.
 - A calendar write copies the written client's handled bit from the client table as it stood before the cycle.
 - A client table write rewrites the handled copy in every entry of both calendars that holds that client.
-- Counter reads answered in the 16 cycles that follow a snapshot are answered not ready (status 0x82), as is a status read's bit 8.
+- Counter reads answered in the 16 cycles that follow a snapshot are answered not ready (status 0x82), as is a status read's bit 8. The first of those cycles is the first in which a status read returns the new snapshot count, and a counter read before it returns the interval frozen by the earlier snapshot.
+
+A refused command takes no write or read, so the first one in lane order that is not refused is done. Refused goes before busy and busy before not ready, so in the 16 cycles after a snapshot the first counter read of a cycle that is not refused is answered not ready and later ones busy.
 
 Command timing
 --------------
@@ -332,15 +338,16 @@ Take a command block presented in cycle ``t``.
 - A client table write changes mode, rate and length for the client's handled blocks presented from cycle ``t+1`` on.
 - A calendar write, and the handled bit of a client table write, take effect for blocks presented from cycle ``t+2`` on. A block presented in cycle ``t+1`` therefore still carries the old handled bit, and is passed if that bit was clear.
 - A read in cycle ``t`` sees every write of cycles before ``t``.
+- Bit 30 of a client read presented in cycle ``t`` is 0 once a block presented before ``t`` has taken the mark.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through synchronizers. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``tb_rst_n`` low for at least 4 ``tb_clk`` cycles, with the clocks running.
 
-``rst_n`` resets the calendars, the client table, the initialization marks, the statistics intervals, the snapshot count and the lane pipeline. Contexts are not reset: a client gets its context from the initialization that its configuration starts. ``egr_valid`` falls as soon as ``rst_n`` falls, and stays 0 until the first block accepted after the reset leaves. While ``rst_n`` is low, and for the first 8 cycles after it rises, no block is accepted: a block presented then is dropped and does not appear on the east edge. From the 9th rising edge after ``rst_n`` rises every valid block is accepted.
+``rst_n`` resets the calendars, the client table, the initialization marks, the statistics intervals, the snapshot count and the lane pipeline. Contexts are not reset: a client gets its context from the initialization that its configuration starts. ``egr_valid`` falls as soon as ``rst_n`` falls, and stays 0 until the first block accepted after the reset leaves. While ``rst_n`` is low, and at the first 8 rising edges after it rises, no block is accepted. A block presented then is dropped and does not appear on the east edge. A block at the 9th rising edge after ``rst_n`` rises is accepted or dropped, depending on where ``rst_n`` rises against ``clk``, and from the 10th every valid block is accepted.
 
-``tb_rst_n`` resets the time-base side of the snapshot handshake. A strobe during ``tb_rst_n``, or within 4 ``tb_clk`` cycles after it rises, is ignored. A strobe whose handshake is cut by either reset is taken once or not at all. A strobe pending in the ``clk`` domain when ``rst_n`` is asserted is dropped, not replayed after the reset.
+``tb_rst_n`` resets the time-base side of the snapshot handshake. A strobe during ``tb_rst_n``, or within 4 ``tb_clk`` cycles after it rises, is ignored. A strobe at the 5th ``tb_clk`` edge after ``tb_rst_n`` rises may be ignored, and from the 6th strobes are taken as Snapshot strobe says. A strobe whose handshake is cut by either reset is taken once or not at all. A strobe pending in the ``clk`` domain when ``rst_n`` is asserted is dropped, not replayed after the reset. A strobe sampled while ``rst_n`` is low is dropped, except that one in the last ``clk`` cycle before ``rst_n`` rises may be taken.
 
 A reset of one domain alone leaves the other running. ``rst_n`` alone stops and clears the lanes and tables and leaves the time base as it is. ``tb_rst_n`` alone leaves traffic and counts running.
 
