@@ -190,62 +190,56 @@ formal:
 
 .PHONY: test ci-flow
 
-# Lock, design description, bench runs, coverage and mutants on fte and on the derivative's patched copies, side by
-# side with the bench of the ECO's patched copies, the same at the grade's clock, and the saturation runs that fit
-# CI on every level
-test: eco-sources grade-sources c2-sources
-	$(MAKE) -j 3 --output-sync=target test-fte test-c2 test-copies
+# Lock, design description, bench runs, coverage and mutants on the repaired levels' patched copies, the bench at
+# the grade's clock, and the saturation runs that fit CI on every level
+test: eco2-sources grade2-sources c2eco2-sources
+	$(MAKE) -j 3 --output-sync=target test-eco2 test-c2eco2 test-grade2
 
-.PHONY: test-fte test-c2 test-copies
+.PHONY: test-eco2 test-c2eco2 test-grade2
 
-test-fte:
-	signoff run signoff/fte.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/fte.test
+test-eco2:
+	signoff run signoff/$(ECO2).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(ECO2).test
 
-test-c2:
-	signoff run signoff/$(C2).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(C2).test
+test-c2eco2:
+	signoff run signoff/$(C2ECO2).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(C2ECO2).test
 
-test-copies:
-	signoff run signoff/$(ECO).toml --only lock,design,bench -j 2 --out build/signoff/$(ECO).test
-	signoff run signoff/$(GRADE).toml --only lock,design,bench -j 2 --out build/signoff/$(GRADE).test
+test-grade2:
+	signoff run signoff/$(GRADE2).toml --only lock,design,bench -j 2 --out build/signoff/$(GRADE2).test
 	$(MAKE) saturation
 
-# The base flow with the ECO, the grade's flow and the derivative's flow, side by side at full size, each with
-# its checks
-ci-flow: eco-sources grade-sources c2-sources
-	$(MAKE) -j 3 --output-sync=recurse ci-base ci-grade ci-c2
+# The repaired levels' flows side by side at full size, each with its checks
+ci-flow: eco2-sources grade2-sources c2eco2-sources
+	$(MAKE) -j 3 --output-sync=recurse ci-eco2 ci-grade2 ci-c2eco2
 
-.PHONY: ci-base ci-grade ci-c2
+.PHONY: ci-eco2 ci-grade2 ci-c2eco2
 
-# The base flow to GDS, with the checks on its layout and netlists, then the ECO
-ci-base: place
-	python3 scripts/check_stage_slack.py --stage placed $(BUILD)/timing_func.log $(BUILD)/timing_shift.log
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) gds
-	python3 scripts/check_stage_slack.py --stage routed $(BUILD)/route.log $(BUILD)/finish.log
-	$(MAKE) backend-tests
-	$(MAKE) backend-checks
-	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
-	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
+# The four-column level to GDS, with the checks on its layout and netlists and the checks' own cases
+ci-eco2: eco2-place
+	python3 scripts/check_stage_slack.py --stage placed $(ECO2_DIR)/flow/timing_func.log $(ECO2_DIR)/flow/timing_shift.log
+	@$(eco2_make) early
+	$(MAKE) eco2
+	@$(eco2_make) backend-tests backend-checks
+	@$(eco2_make) four-state RTL_COPY=$(ECO2_DIR)/rtl
+	@$(eco2_make) four-state-netlist NETLIST=$(ECO2_DIR)/flow/final.v
+	$(MAKE) eco2-equivalence
 	$(MAKE) formal
-	$(MAKE) eco-equivalence
 
 # The grade's flow to GDS: floorplan check, early check, routed slack and markers, its own checks and both proofs.
 # Its placement is timed with the tree's uncertainty added, a figure to judge by, so the slack check starts at
 # the routed stage.
-ci-grade: grade-place
-	@$(grade_make) early
-	$(MAKE) grade
-	@$(grade_make) backend-checks
-	$(MAKE) grade-equivalence
+ci-grade2: grade2-place
+	@$(grade2_make) early
+	$(MAKE) grade2
+	@$(grade2_make) backend-checks
+	$(MAKE) grade2-equivalence
 
 # The derivative's flow to GDS: floorplan check, early check, routed slack and markers, its own checks and both
 # proofs
-ci-c2: c2-place
-	@$(c2_make) early
-	$(MAKE) c2
-	@$(c2_make) backend-checks
-	$(MAKE) c2-equivalence
+ci-c2eco2: c2eco2-place
+	@$(c2eco2_make) early
+	$(MAKE) c2eco2
+	@$(c2eco2_make) backend-checks
+	$(MAKE) c2eco2-equivalence
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database, GDS, hand-off views and their checks
@@ -294,36 +288,10 @@ ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_S
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	@$(call update_stamp,$(ROUTE_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
-ifeq ($(ECO_START),)
 $(BUILD)/routed.odb: $(STAMPS)/route
 	@echo "routing: $(TOP)"
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -A8 "^Routing summary" $(BUILD)/route.log
-else
-# In an ECO's build the routed database comes from the ECO stage on the start database: the edit list of the
-# cone script, placement of the new cells with every other cell locked, and routing of the touched nets
-ECO_AVOID ?= $(BUILD)/eco_avoid.txt
-ECO_CONE_INPUTS := $(ECO_BASE)/synth.v $(ECO_BASE)/final.v $(BUILD)/synth.v scripts/eco_cone.py flow/kit.mk $(wildcard $(ECO_AVOID))
-
-$(STAMPS)/eco_cone: $(BUILD)/synth.v FORCE
-	@$(call update_stamp,$(ECO_CONE_INPUTS),$(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
-
-$(BUILD)/eco_edits.txt: $(STAMPS)/eco_cone
-	python3 scripts/eco_cone.py --base $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --layout $(ECO_BASE)/final.v \
-		$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --liberty ,$(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))) \
-		--reuse --leaf-rewire --register-glue --substitute --shared-cut $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) --edits $@ --report $(BUILD)/eco_cone.txt
-
-ECO_INPUTS := $(ECO_START) $(ECO_BASE)/scan_chains.txt $(BUILD)/eco_edits.txt flow/eco.tcl tools/route_hooks.tcl tools/eco_hooks.tcl $(LAYOUT_SESSION)
-
-$(STAMPS)/eco: $(BUILD)/eco_edits.txt FORCE
-	@$(call update_stamp,$(ECO_INPUTS),$(FAST_LIBS) $(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
-
-$(BUILD)/routed.odb: $(STAMPS)/eco
-	@echo "ECO: $(TOP) from $(ECO_START)"
-	ECO_START=$(ECO_START) ECO_SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt ECO_EDITS=$(BUILD)/eco_edits.txt $(LAYOUT) flow/eco.tcl > $(BUILD)/route.log 2>&1 || \
-		{ tail -20 $(BUILD)/route.log; exit 1; }
-	@grep -A10 "^Routing summary" $(BUILD)/route.log
-endif
 
 groute: $(BUILD)/cts.odb
 	@echo "global route: $(TOP)"
@@ -469,39 +437,28 @@ backend-tests:
 	@echo "backend tests: 5 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole level from a clean checkout to GDS, the command and the project's own checks
+# Sign-off: every repaired level from a clean checkout to GDS, the command and the project's own checks, three
+# levels side by side, then the checks' own cases and the statistics proof
 # ---------------------------------------------------------------------------
 
 .PHONY: signoff
 
-signoff: gds views
-	python3 scripts/check_stage_slack.py --stage routed $(BUILD)/route.log $(BUILD)/finish.log
-	$(MAKE) check-floorplan
-	$(MAKE) backend-checks
-	$(MAKE) views-check views-tests
-	$(MAKE) clock-report
+signoff:
+	$(MAKE) -j 3 --output-sync=recurse eco2-signoff grade2-signoff c2eco2-signoff
+	@$(eco2_make) backend-tests views-tests
 	$(MAKE) formal
-	$(MAKE) four-state four-state-netlist NETLIST=$(BUILD)/final.v
-	$(MAKE) equivalence NETLIST=$(BUILD)/final.v
-	signoff run signoff/fte.toml -j 8
-	$(MAKE) eco-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) c2-signoff
 
 # ---------------------------------------------------------------------------
-# Functional ECO 1 on the routed 1.0 database: patched copies of the RTL, bench and design description, the
-# copy's synthesis, the cone, the ECO stage, and the same later stages and checks as the base
+# Sources of release 1.1: patched copies of the RTL, bench and design description. The ECO that laid it out on
+# the routed 1.0 database (flow/eco.tcl, scripts/eco_cone.py and the hooks of its stage) is not part of this
+# build; it runs at commit 4440dd8 (make eco).
 # ---------------------------------------------------------------------------
 
 ECO := fte_eco1
 ECO_DIR := build/$(ECO)
 ECO_PATCHES := $(addprefix eco/$(ECO)_,rtl.patch tb.patch design.patch)
 
-# The later stages run in a make of their own on the ECO's folders, with the routed database from the ECO stage
-eco_make = $(MAKE) --no-print-directory LEVEL=$(ECO) DESIGN=$(ECO_DIR)/design.json BUILD=$(ECO_DIR)/flow VIEWS=$(ECO_DIR)/views VERIF=$(ECO_DIR)/verif \
-	ECO_START=$(BUILD)/final.odb ECO_BASE=$(BUILD)
-
-.PHONY: eco-sources eco-synth eco eco-views eco-checks eco-equivalence eco-signoff
+.PHONY: eco-sources
 
 $(ECO_DIR)/inputs/sources: FORCE
 	@$(call update_stamp,$(sort $(RTL) $(shell find tb -type f)) design.json $(ECO_PATCHES),$(ECO))
@@ -513,32 +470,6 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs/sources
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
 
 eco-sources: $(ECO_DIR)/design.json
-
-eco-synth: eco-sources
-	@$(eco_make) synth
-
-# The ECO's layout to GDS, on the base's final database
-eco: eco-sources gds
-	@$(eco_make) gds
-	python3 scripts/check_stage_slack.py --stage eco $(ECO_DIR)/flow/route.log $(ECO_DIR)/flow/finish.log
-
-eco-views: eco
-	@$(eco_make) views views-check
-
-# The project's own checks on the ECO layout: rules, SLVT share, scan shift, four-state reset, clock figures
-eco-checks: eco
-	@$(eco_make) backend-checks clock-report
-	@$(eco_make) four-state RTL_COPY=$(ECO_DIR)/rtl
-	@$(eco_make) four-state-netlist NETLIST=$(ECO_DIR)/flow/final.v
-
-# Patched synthesis against the patched RTL, then the ECO netlist against the patched synthesis
-eco-equivalence: eco
-	@$(eco_make) equivalence NETLIST=$(ECO_DIR)/flow/final.v
-
-# The command first, then the project's checks on the ECO layout, the proofs last
-eco-signoff: eco
-	signoff run signoff/$(ECO).toml -j 8 --out build/signoff/$(ECO)
-	$(MAKE) eco-views eco-checks eco-equivalence
 
 # ---------------------------------------------------------------------------
 # Speed grade fte_1600: the release 1.1 function from synthesis at 625.0 ps, in the outline and pins of fte, on
@@ -661,6 +592,100 @@ c2-signoff: c2
 	$(MAKE) c2-views c2-checks c2-equivalence
 
 # ---------------------------------------------------------------------------
+# Release 2: the checker counts every data block after the first, and at two columns a dropped lane is replaced
+# only while its client's generator is in force. Each repaired level is laid out from synthesis in the outline,
+# pins and scripts of the level that it repairs.
+# ---------------------------------------------------------------------------
+
+ECO2 := fte_eco2
+ECO2_DIR := build/$(ECO2)
+ECO2_PATCHES := $(sort $(wildcard eco/$(ECO2)_*.patch))
+GRADE2 := fte_1600_eco2
+GRADE2_DIR := build/$(GRADE2)
+C2ECO2 := fte_c2_eco2
+C2ECO2_DIR := build/$(C2ECO2)
+C2ECO2_PATCHES := $(sort $(wildcard eco/$(C2ECO2)_*.patch))
+
+# The four-column function: release 1.1's copy with the repair
+$(ECO2_DIR)/inputs/sources: FORCE
+	@$(call update_stamp,$(sort $(RTL) $(shell find tb -type f)) design.json $(ECO_PATCHES) $(ECO2_PATCHES),$(ECO2))
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/inputs/sources $(ECO_DIR)/design.json
+	@echo "repaired sources: $(ECO2)"
+	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/design.json
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/design.json $(ECO2_DIR)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_DIR) < $$patch || exit 1; done
+	sed -i 's#"$(ECO_DIR)/#"$(ECO2_DIR)/#g' $(ECO2_DIR)/design.json
+
+# The grade: the same sources with the grade's clock
+$(GRADE2_DIR)/inputs/design: $(ECO2_DIR)/design.json FORCE
+	@$(call update_stamp,$(ECO2_DIR)/design.json,$(GRADE_PERIOD_PS))
+
+$(GRADE2_DIR)/design.json: $(GRADE2_DIR)/inputs/design
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["clocks"][0].update(period_ns=float(sys.argv[3]) / 1000, target_ns=float(sys.argv[3]) / 1000); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO2_DIR)/design.json $@ $(GRADE_PERIOD_PS)
+
+# The derivative: release 1.3's copy with the repair
+$(C2ECO2_DIR)/inputs/sources: FORCE
+	@$(call update_stamp,$(sort $(RTL) $(shell find tb -type f)) design.json $(ECO_PATCHES) $(C2_PATCHES) $(C2ECO2_PATCHES),$(C2ECO2))
+
+$(C2ECO2_DIR)/design.json: $(C2ECO2_DIR)/inputs/sources $(C2_DIR)/design.json
+	@echo "repaired sources: $(C2ECO2)"
+	rm -rf $(C2ECO2_DIR)/rtl $(C2ECO2_DIR)/tb $(C2ECO2_DIR)/design.json
+	cp -r $(C2_DIR)/rtl $(C2_DIR)/tb $(C2_DIR)/design.json $(C2ECO2_DIR)/
+	for patch in $(C2ECO2_PATCHES); do patch -p1 -s -d $(C2ECO2_DIR) < $$patch || exit 1; done
+	sed -i 's#"$(C2_DIR)/#"$(C2ECO2_DIR)/#g' $(C2ECO2_DIR)/design.json
+
+# Targets of one repaired level: prefix, level, stage key of signoff/pending, clock period in ps, RTL folder
+define repaired_level
+$(1)_make = $$(MAKE) --no-print-directory LEVEL=$(2) CORE_PERIOD_PS=$(4) DESIGN=build/$(2)/design.json \
+	BUILD=build/$(2)/flow VIEWS=build/$(2)/views VERIF=build/$(2)/verif
+
+.PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-groute $(1) $(1)-views $(1)-checks $(1)-equivalence $(1)-signoff
+
+$(1)-sources: build/$(2)/design.json
+
+$(1)-synth: $(1)-sources
+	@$$($(1)_make) synth
+
+# Placement with its timing and floorplan check, and global route, for judging an attempt before routing
+$(1)-place: $(1)-sources
+	@$$($(1)_make) place check-floorplan
+
+$(1)-groute: $(1)-place
+	@$$($(1)_make) groute
+
+# The layout to GDS, failing on routed slack, router markers or unrouted nets that signoff/pending does not list
+$(1): $(1)-sources
+	@$$($(1)_make) gds
+	python3 scripts/check_stage_slack.py --stage $(3) build/$(2)/flow/route.log build/$(2)/flow/finish.log
+
+$(1)-views: $(1)
+	@$$($(1)_make) views views-check
+
+# The project's own checks on the layout: rules, SLVT share, scan shift, clock figures, four-state reset
+$(1)-checks: $(1)
+	@$$($(1)_make) backend-checks clock-report
+	@$$($(1)_make) four-state RTL_COPY=$(5)
+	@$$($(1)_make) four-state-netlist NETLIST=build/$(2)/flow/final.v
+
+# The synthesis against the patched RTL, then the routed netlist against the synthesis
+$(1)-equivalence: $(1)
+	@$$($(1)_make) equivalence NETLIST=build/$(2)/flow/final.v
+
+# The command first, then the project's checks
+$(1)-signoff: $(1)
+	signoff run signoff/$(2).toml -j 4 --out build/signoff/$(2)
+	@$$($(1)_make) check-floorplan
+	$$(MAKE) $(1)-views $(1)-checks $(1)-equivalence
+endef
+
+$(eval $(call repaired_level,eco2,$(ECO2),routed,689.65,$(ECO2_DIR)/rtl))
+$(eval $(call repaired_level,grade2,$(GRADE2),routed,$(GRADE_PERIOD_PS),$(ECO2_DIR)/rtl))
+$(eval $(call repaired_level,c2eco2,$(C2ECO2),c2_routed,689.65,$(C2ECO2_DIR)/rtl))
+
+# ---------------------------------------------------------------------------
 # Statistics saturation: the saturation bench on the sources of every level, and on copies whose counters wrap or
 # saturate one count early, which it must catch
 # ---------------------------------------------------------------------------
@@ -668,8 +693,8 @@ c2-signoff: c2
 SATURATION := build/saturation
 SATURATION_CI_RUNS := bit_errors,errored_blocks
 SATURATION_ALL_RUNS := bit_errors,errored_blocks,data_blocks
-SATURATION_LEVELS := fte $(ECO) $(GRADE) $(C2)
-saturation_design = $(if $(filter fte,$(1)),$(DESIGN),build/$(1)/design.json)
+SATURATION_LEVELS := $(ECO2) $(GRADE2) $(C2ECO2)
+saturation_design = build/$(1)/design.json
 saturation_runs = python3 scripts/saturation_runs.py --build '$(SATURATION_BUILD)' --label $(1) --design $(2) --tests $(3) \
 	--out $(SATURATION)/$(4) --jobs $(5)
 
@@ -682,39 +707,39 @@ comma := ,
 
 .PHONY: saturation saturation-long saturation-faults
 
-# The runs that fit CI on every level, four levels side by side, then the bit-error run on the base level's copies
-# whose column counter or read sum wraps
-saturation: eco-sources grade-sources c2-sources
+# The runs that fit CI on every level, three levels side by side, then the bit-error run on the four-column level's
+# copies whose column counter or read sum wraps
+saturation: eco2-sources grade2-sources c2eco2-sources
 	@rm -rf $(SATURATION)/short
 	@$(MAKE) -j 4 --no-print-directory --output-sync=target $(addprefix saturation-short-,$(SATURATION_LEVELS))
-	python3 scripts/saturation_variants.py --rtl-dir rtl --out $(SATURATION)/short/variants column_wrap_bit_errors sum_wrap
-	@$(call saturation_runs,fte-column_wrap_bit_errors,$(DESIGN),bit_errors,short/fte-column_wrap_bit_errors,1) \
+	python3 scripts/saturation_variants.py --rtl-dir $(ECO2_DIR)/rtl --out $(SATURATION)/short/variants column_wrap_bit_errors sum_wrap
+	@$(call saturation_runs,$(ECO2)-column_wrap_bit_errors,$(ECO2_DIR)/design.json,bit_errors,short/$(ECO2)-column_wrap_bit_errors,1) \
 		--rtl-dir $(SATURATION)/short/variants/column_wrap_bit_errors --expect-fail
-	@$(call saturation_runs,fte-sum_wrap,$(DESIGN),bit_errors,short/fte-sum_wrap,1) \
+	@$(call saturation_runs,$(ECO2)-sum_wrap,$(ECO2_DIR)/design.json,bit_errors,short/$(ECO2)-sum_wrap,1) \
 		--rtl-dir $(SATURATION)/short/variants/sum_wrap --expect-fail
 
 saturation-short-%:
 	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_CI_RUNS),short/$*,1)
 
-# Every run on every level, four levels with two runs each side by side; outside CI
-saturation-long: eco-sources grade-sources c2-sources
+# Every run on every level, three levels with two runs each side by side; outside CI
+saturation-long: eco2-sources grade2-sources c2eco2-sources
 	@rm -rf $(SATURATION)/long
 	$(MAKE) -j 4 --output-sync=target $(addprefix saturation-long-,$(SATURATION_LEVELS))
 
 saturation-long-%:
 	@$(call saturation_runs,$*,$(call saturation_design,$*),$(SATURATION_ALL_RUNS),long/$*,2)
 
-# Every changed copy of the base level and of the derivative, three copies at a time; outside CI
-saturation-faults: c2-sources
+# Every changed copy of the four-column level and of the derivative, three copies at a time; outside CI
+saturation-faults: eco2-sources c2eco2-sources
 	@rm -rf $(SATURATION)/faults
-	python3 scripts/saturation_variants.py --rtl-dir rtl --out $(SATURATION)/faults/variants/fte
-	python3 scripts/saturation_variants.py --rtl-dir $(C2_DIR)/rtl --out $(SATURATION)/faults/variants/$(C2)
-	$(MAKE) -j 3 --output-sync=target $(foreach level,fte $(C2),$(addprefix saturation-fault-$(level)-,$(SATURATION_VARIANTS)))
+	python3 scripts/saturation_variants.py --rtl-dir $(ECO2_DIR)/rtl --out $(SATURATION)/faults/variants/$(ECO2)
+	python3 scripts/saturation_variants.py --rtl-dir $(C2ECO2_DIR)/rtl --out $(SATURATION)/faults/variants/$(C2ECO2)
+	$(MAKE) -j 3 --output-sync=target $(foreach level,$(ECO2) $(C2ECO2),$(addprefix saturation-fault-$(level)-,$(SATURATION_VARIANTS)))
 
-saturation-fault-fte-%:
-	@$(call saturation_runs,fte-$*,$(DESIGN),$(call saturation_variant_tests,$*),faults/fte-$*,3) \
-		--rtl-dir $(SATURATION)/faults/variants/fte/$* --expect-fail
+saturation-fault-$(ECO2)-%:
+	@$(call saturation_runs,$(ECO2)-$*,$(ECO2_DIR)/design.json,$(call saturation_variant_tests,$*),faults/$(ECO2)-$*,3) \
+		--rtl-dir $(SATURATION)/faults/variants/$(ECO2)/$* --expect-fail
 
-saturation-fault-$(C2)-%:
-	@$(call saturation_runs,$(C2)-$*,$(C2_DIR)/design.json,$(call saturation_variant_tests,$*),faults/$(C2)-$*,3) \
-		--rtl-dir $(SATURATION)/faults/variants/$(C2)/$* --expect-fail
+saturation-fault-$(C2ECO2)-%:
+	@$(call saturation_runs,$(C2ECO2)-$*,$(C2ECO2_DIR)/design.json,$(call saturation_variant_tests,$*),faults/$(C2ECO2)-$*,3) \
+		--rtl-dir $(SATURATION)/faults/variants/$(C2ECO2)/$* --expect-fail

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 # Macros: count, rows and roles by name. A level of c test columns has c squared context replicas and two
 # statistics macros a column, and the north row holds the replicas that the first half of the columns read and
 # those columns' statistics.
-set columns [dict get {fte 4 fte_eco1 4 fte_1600 4 fte_c2 2} $level]
+set columns [dict get {fte 4 fte_eco1 4 fte_1600 4 fte_c2 2 fte_eco2 4 fte_1600_eco2 4 fte_c2_eco2 2} $level]
 set rows {north {} south {}}
 set role_faults {}
 foreach inst $macros {

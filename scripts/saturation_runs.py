@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_TOP = "fte_saturation_tb"
-BENCH_FILES = ["tb/models/fakeregfile_64x64.sv", "tb/models/icg_model.sv", "tb/fte_saturation_tb.sv"]
+BENCH_FILES = ["models/fakeregfile_64x64.sv", "models/icg_model.sv", "fte_saturation_tb.sv"]
 PASS_LINE = "BENCH PASS"
 FAIL_MARK = "BENCH FAIL"
 MISMATCH_MARK = "MISMATCH"
@@ -34,10 +34,12 @@ def source_files(design, rtl_dir):
         if not path.is_file():
             fail(f"missing source {path}")
         files.append(path)
+    # the bench files of the level's own copy, beside its reference model
+    bench_dir = ROOT / Path(design["model"]).parent
     for name in BENCH_FILES:
-        if not (ROOT / name).is_file():
-            fail(f"missing bench file {name}")
-        files.append(ROOT / name)
+        if not (bench_dir / name).is_file():
+            fail(f"missing bench file {bench_dir / name}")
+        files.append(bench_dir / name)
     return files
 
 
