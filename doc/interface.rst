@@ -3,7 +3,7 @@ Interface of the FlexE client test engine
 
 The engine sits inline in one direction of one FlexE group. Every ``clk`` cycle it takes up to four 66b blocks on the west edge and returns them, or blocks that replace them, on the east edge exactly 11 cycles later, in the same lanes, slots and calendars. For each of 64 clients it passes the blocks, checks a received PRBS31 test stream, or replaces the blocks with generated test frames. You configure it and read its counters with command blocks on the local management client, which are answered in place.
 
-This document gives everything that is seen at the ports and in the registers that commands reach, fully enough to verify the engine from. The parameter ``COLUMNS`` is 4 in ``fte``, its ECO ``fte_eco1`` and its speed grade ``fte_1600``, and 2 in the derivative ``fte_c2``. Everything below holds for both settings, apart from what Two test columns gives for ``fte_c2``.
+This document gives everything that is seen at the ports and in the registers that commands reach, fully enough to verify the engine from. The parameter ``COLUMNS`` is 4 in ``fte_eco2`` and its speed grade ``fte_1600_eco2``, and 2 in the derivative ``fte_c2_eco2``. Everything below holds for both settings, apart from what Two test columns gives for ``fte_c2_eco2``.
 
 Ports
 -----
@@ -145,23 +145,7 @@ Checker
 
 The checker looks at data blocks only. Control blocks, idles among them, are skipped, so idle insertion or deletion along the link does not disturb the check. Each bit of a data block is predicted from the 31 bits of received data before it, ``p[n] = r[n-31] xor r[n-28]``, where the history runs across the client's data blocks in arrival order. A bit whose prediction differs from the received bit is a bit error. A data block with at least one bit error is an errored block. One line error gives three bit errors, at distances 0, 28 and 31, because the check is self-synchronizing.
 
-The first data block after the checker starts only fills the history and is neither clean nor errored. The lock state then follows each data block:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 55 30
-
-   * - State
-     - Condition
-     - Next state
-   * - unlocked
-     - 4 clean data blocks in a row
-     - locked
-   * - locked
-     - 4 errored data blocks in a row
-     - unlocked
-
-Bit errors and errored blocks are counted only for data blocks that arrive while the checker is locked, judged before the block. Data blocks are counted in every state, including the first.
+The first data block after the checker starts only fills the history and is neither clean nor errored. Every later data block is checked, and its bit errors are counted, as is one errored block if it has any. Data blocks are counted in every case, the first included.
 
 Blocks of one client in one cycle
 ---------------------------------
@@ -227,8 +211,6 @@ Any number of client writes can reach a client before its exit from generate is 
 
 The mode that applies when the exit completes is the one of the last write. The generator's last frame therefore leaves whole, and every later block of the client is passed, checked or generated as that mode says.
 
-Release 1.0 of the engine differs in one rule. There a write to pass from check clears the handled bit whatever the client's history, so a client written out of generate and then through check to pass before its exit is complete has its blocks passed unchanged from then on, and its last generated frame can be cut. Firmware for a 1.0 engine must not write that sequence.
-
 Statistics
 ----------
 
@@ -238,8 +220,8 @@ Counts are kept per interval between snapshot strobes. For each client the engin
 Counter         Width Counts
 =============== ===== ==================================================================
 data blocks     24    data blocks checked (check mode) or generated (generate mode)
-errored blocks  20    errored blocks while locked (check mode)
-bit errors      20    bit errors while locked (check mode)
+errored blocks  20    errored blocks (check mode)
+bit errors      20    bit errors (check mode)
 =============== ===== ==================================================================
 
 Every counter saturates at its largest value. A pass client, and a handled client whose blocks are passed after it left generate, is not counted.
@@ -359,14 +341,14 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed and every clock gat
 Two test columns
 ----------------
 
-The derivative ``fte_c2`` is the engine of release 1.1 built with two test columns. Every block still passes at four a cycle with the 11-cycle latency, but at most two blocks a cycle can be generated or checked, which is 2 x 1.45 G blocks/s or 185.6 Gb/s of payload under test. The ports, commands and counters are those of the sections above, with the additions below. The status read returns 2 in bits 7:0.
+The derivative ``fte_c2_eco2`` is the engine of ``fte_eco2`` built with two test columns. Every block still passes at four a cycle with the 11-cycle latency, but at most two blocks a cycle can be generated or checked, which is 2 x 1.45 G blocks/s or 185.6 Gb/s of payload under test. The ports, commands and counters are those of the sections above, with the additions below. The status read returns 2 in bits 7:0.
 
 Tested lanes and their class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a copy of its client's generated bit, which is set by a client table write to generate and cleared only by a core reset. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generated copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class. The generated copy takes effect like the handled copy, for blocks presented from cycle ``t+2`` on after a client table write in cycle ``t``, so a lane presented in cycle ``t+1`` after a write to generate is still in the check class.
+A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a generate copy, which is set when its client's mode in the client table is generate. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generate copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class. The generate copy takes effect like the handled copy, for blocks presented from cycle ``t+2`` on after a client table write in cycle ``t``, so a lane presented in cycle ``t+1`` after a write to generate is still in the check class. The class sets only the order in which lanes are served. What leaves in place of a dropped lane follows the client's mode in force (see Dropped lanes).
 
-A client that has been written to generate stays handled and in the generate class until the next core reset, even while its mode is pass or check. Its lanes keep taking a column and count toward the bound below.
+A client that has been written to generate stays handled until the next core reset, even while its mode is pass or check. Its lanes keep taking a column and count toward the bound below.
 
 Columns and the overflow register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +367,7 @@ A waiting lane leaves on the east edge in its own lane exactly 11 cycles after i
 - it takes a pending initialization mark of its client, and then starts from the initial context together with the client's other blocks of that cycle,
 - its counts go to the statistics interval of the cycle in which it is served.
 
-The blocks of one client are generated and checked in the order in which they were presented (cycle, then lane), whether or not some of them waited. The generator sends the next blocks of the client's frame and PRBS31 sequence in that order, and the checker's history passes from each data block to the next in that order. A clean test stream therefore gives no bit errors and keeps its lock whatever its lanes waited.
+The blocks of one client are generated and checked in the order in which they were presented (cycle, then lane), whether or not some of them waited. The generator sends the next blocks of the client's frame and PRBS31 sequence in that order, and the checker's history passes from each data block to the next in that order. A clean test stream therefore gives no bit errors whatever its lanes waited.
 
 Dropped lanes
 ~~~~~~~~~~~~~
@@ -393,15 +375,17 @@ Dropped lanes
 A dropped lane is not seen by the generator or the checker, so the client's context does not advance for it, and it does not change the tracking of the incoming frame (see Mode changes). It is not counted in the statistics. It is counted in the overflow count.
 
 ============================= ========================================================================================
-Dropped lane                  What leaves on the east edge
+Client's generator            What leaves on the east edge
 ============================= ========================================================================================
-generate class                an error block: header ``10``, payload ``0x3C78F1E3C78F1E1E`` (type ``0x1E`` in byte 0 and eight /E/ control codes ``0x1E``)
-check class                   the received block, unchanged
+in force                      an error block: header ``10``, payload ``0x3C78F1E3C78F1E1E`` (type ``0x1E`` in byte 0 and eight /E/ control codes ``0x1E``)
+not in force                  the received block, unchanged
 ============================= ========================================================================================
+
+The generator is in force for a dropped lane when, after the client's blocks presented before the lane, a change into generate has taken effect and no change out of generate has taken effect since (see Mode changes). While a change into generate is pending the generator is not in force, and while a change out of generate is pending it still is, whatever the client table's mode and the lane's class.
 
 The generator goes on with the client's next served block, which carries the block that the dropped lane would have carried. The generated frame then holds the error block in place of the dropped block and is otherwise whole, and the PRBS31 sequence has no gap.
 
-A dropped lane marks its client for a checker restart. The first tested lane of the client presented in a later cycle takes the mark, whether it is served at once or waits. If that lane is checked, the checker restarts before it with an empty history and unlocked, as when it enters check mode, so no error is counted for the missing block. The client's lanes presented before the dropped one keep their history. A lane that takes the mark and is itself dropped marks the client again. A mark taken by a lane that is generated or passed has no effect.
+A dropped lane marks its client for a checker restart. The first tested lane of the client presented in a later cycle takes the mark, whether it is served at once or waits. If that lane is checked, the checker restarts before it with an empty history, as when it enters check mode, so no error is counted for the missing block. The client's lanes presented before the dropped one keep their history. A lane that takes the mark and is itself dropped marks the client again. A mark taken by a lane that is generated or passed has no effect.
 
 No lane is dropped while every run of ``k`` consecutive cycles (``k`` of 1 or more) carries at most ``2k + 2`` tested lanes. In particular, two tested lanes in every cycle are never dropped. A client on adjacent calendar slots that brings three or four tested lanes in several cycles in a row can exceed the bound. For example, a 100G client on 20 adjacent slots of one calendar with four valid lanes every cycle brings four tested lanes in each of five cycles of a 15-cycle round. With no other tested client, it loses 2 lanes in each of the second to fifth cycles of the run, 8 of its 20 blocks a round. The same client on every third slot brings at most two tested lanes a cycle and loses none.
 
