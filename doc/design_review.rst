@@ -194,7 +194,7 @@ The derivative of the plan (two test columns with the overflow path) was reviewe
    * - D2
      - high
      - Generate-first allocation needs each lane's mode, which only the client table held, so stage 3 was the table read, the class decode, the ranking and the address selects, about 790 ps (825 ps derated) against 690 ps.
-     - Each calendar entry holds a copy of its client's generated bit beside the handled copy, rewritten by the same writes (120 flops), so allocation runs beside the table read.
+     - Each calendar entry holds a copy of whether its client's table mode is generate beside the handled copy, rewritten by the same writes (120 flops), so allocation runs beside the table read (see also F1).
      - placed timing at SS of the stage 3 paths in run 27 (allocation +42.8 ps and better, the table read +27.4 ps, Budgets at two columns in the plan); test ``mode_wait`` (run ``+test=mode_change +then=exit_through_check,mode_wait``): client table writes at offsets -2 to +1 from the cycle in which the client's lanes wait, and a write to generate while the overflow register is full
    * - D3
      - medium
@@ -209,7 +209,49 @@ The derivative of the plan (two test columns with the overflow path) was reviewe
    * - D5
      - medium
      - The plan's calendar copy was rewritten at once when a generate client was written to pass in mid-frame, so its later blocks would take no column and leave raw inside an unfinished frame.
-     - None needed for the function: a client that has been written to generate stays handled until the next core reset (release 1.1) and stays in the generate class, so at two columns it keeps taking a column and counts toward the bound.
+     - None needed for the function: a client that has been written to generate stays handled until the next core reset (release 1.1), so at two columns it keeps taking a column and counts toward the bound.
      - test ``pass_mid_frame`` (run ``+test=config_race +then=pass_mid_frame``): a generate client written to pass in mid-frame leaves a whole frame, then idles, then its blocks unchanged, and its lanes count in the load (one drop a round where the bench puts it over the bound)
 
 The review also found within budget the context read at two columns (about 390 ps), the loop with its smaller bypass (about 500 ps), the stage 2, ingress and egress paths, 296 pins on about 85 um of M4 (one pin every six tracks), the lane buses (560 wires against about 1,050 M4 and M6 tracks in a 29 um band and about 875 M6 tracks over the macro rows), and the outline estimate (170 x 85 um holds about 36,800 padded cells at the density of ``fte``). No failure was shown in the shortened formatting path.
+
+Release 2
+---------
+
+The repairs of release 2 (the checker without its lock state, and at two columns the class copy that follows the client table's mode with the choice for a dropped lane read from the contexts) were reviewed with the requirements, the plan, the specification and the proposed change as input. The review enumerated the allocation rule over every two-cycle pattern and 300,000 random five-cycle sequences (1.41 million dropped lanes) and found no dropped lane whose stage 9 read misses an earlier block of its client or sees a later one. It also worked by hand waiting lanes of other clients, a client with lanes that wait and are dropped in one cycle, client table writes in the lane's own and the next cycle, entry and exit on a waiting lane, core reset and calendar switch. The rows below are the faults it showed, with the fix now in the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - A client whose exit from generate is pending ranks in the check class. G is written from generate to check in mid-frame, a check client C brings four lanes in the next cycle but one and C, C, G, C in the cycle after, so G's lane is dropped while its generator is in force and leaves as the error block inside G's last frame, which the old ranking kept whole. The case is above the drop-free bound.
+     - None in the design: reading the mode in force at stage 3 adds a 64-to-1 selection to a stage with about 27 ps to spare. The specification states that the class is the client table's mode, so a pending exit ranks as check and a pending entry as generate, and that only the drop-free bound keeps a last frame whole.
+     - tests ``generate_history`` and ``pending_entry`` (run ``+test=calendar +then=bound,generate_history,pending_entry``): lanes dropped while an entry waits leave unchanged, and lanes of the check class dropped while an exit waits leave as error blocks
+   * - F2
+     - medium
+     - A write to generate in the lane's own cycle, with the client's earlier lanes waiting and a later one dropped: the entry takes effect at a waiting lane in the next cycle, so the dropped lane must leave as an error block although its class is still check. A model that chose the block by class at the drop gets this and the reverse case wrong.
+     - The specification chooses the block by the mode in force after every earlier block of the client, waiting ones included, and the model decides once the two waiting lanes in front of the dropped one are served.
+     - test ``drop_across_generate_write`` in ``mode_wait`` (run ``+test=mode_change +then=exit_through_check,mode_wait``), with the incoming frame ended first so that every dropped lane leaves as an error block; test ``pending_entry``
+   * - F3
+     - medium
+     - A check client starts, gets one clean data block and then one with bit 40 inverted. Without the lock the block counts, so the RTL gives 2 errored blocks and 3 bit errors where the old text and model gave 0. The first block of an all-ones payload after a clean start gives fewer than 64 bit errors, since it is still predicted from clean bits.
+     - The specification drops every lock term, the model counts every data block after the first, and the expected results of ``checker_errors``, ``clean_neighbours``, ``late_restart``, ``restart_clients`` and the saturation bench follow the new rule.
+     - test ``checker_streams`` (run ``+test=checker_errors +then=checker_streams``, at two columns after ``clean_neighbours``): clean, random, complement and stuck streams with exact counts; ``checker_errors``: 39 bit errors in 14 blocks
+   * - F4
+     - low
+     - The stated cost left out the stage 3 lane clients (24 flops). The 208 new flops take about 82 um² with padding against about 33 um² left below 63% in the derivative's frozen core, and the cells saved by the checker were not estimated.
+     - None: the lock tables go, and synthesis of the repaired derivative gives 35,155 cells against 34,581 for release 1.3. Its placed design stands at 65.9% overall and 63.0% in the band, within the floorplan check.
+     - floorplan check of ``fte_c2_eco2`` in ``make ci-flow`` and ``make signoff``
+   * - F5
+     - low
+     - The plan made later RTL changes of a laid-out level as ECOs on its database, while these repairs synthesize every level again.
+     - The plan states that the repaired levels are new levels laid out from synthesis in the outline, pins and scripts of the level they repair, as the speed grade is, and that the released layouts stay as records.
+     - ``make signoff`` on a fresh clone, which builds the three repaired levels
+
+The review also found within budget the stage 8 to 9 read of the dropped lane's bit (about 480 ps derated, against 690 ps), the write of the vector (about 313 ps), and the stages 2 to 6, which gain only one load on the stage 2 client and on the stage 6 mode bits while the checker loses logic. With one client table write a cycle, the calendar copies of a client stay equal, and the vector is 0 whenever an initialization mark can be pending.

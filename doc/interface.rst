@@ -346,7 +346,7 @@ The derivative ``fte_c2_eco2`` is the engine of ``fte_eco2`` built with two test
 Tested lanes and their class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a generate copy, which is set when its client's mode in the client table is generate. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generate copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class. The generate copy takes effect like the handled copy, for blocks presented from cycle ``t+2`` on after a client table write in cycle ``t``, so a lane presented in cycle ``t+1`` after a write to generate is still in the check class. The class sets only the order in which lanes are served. What leaves in place of a dropped lane follows the client's mode in force (see Dropped lanes).
+A tested lane is a valid lane with a slot tag below 60 whose calendar entry has its handled copy set. Each calendar entry also holds a generate copy, which is set when its client's mode in the client table is generate. Client table writes rewrite this copy in every entry that holds the client, and a calendar write copies it from the client table as it stood before the cycle, exactly as for the handled copy (see Management commands and Command timing). A tested lane whose generate copy is set is in the generate class, and every other tested lane is in the check class. All lanes of one client in one cycle are of the same class. The generate copy takes effect like the handled copy, for blocks presented from cycle ``t+2`` on after a client table write in cycle ``t``, so a lane presented in cycle ``t+1`` after a write to generate is still in the check class. The class sets only the order in which lanes are served, so a client whose change out of generate is pending is in the check class, and one whose change into generate is pending is in the generate class. What leaves in place of a dropped lane follows the client's mode in force (see Dropped lanes).
 
 A client that has been written to generate stays handled until the next core reset, even while its mode is pass or check. Its lanes keep taking a column and count toward the bound below.
 
@@ -381,7 +381,7 @@ in force                      an error block: header ``10``, payload ``0x3C78F1E
 not in force                  the received block, unchanged
 ============================= ========================================================================================
 
-The generator is in force for a dropped lane when, after the client's blocks presented before the lane, a change into generate has taken effect and no change out of generate has taken effect since (see Mode changes). While a change into generate is pending the generator is not in force, and while a change out of generate is pending it still is, whatever the client table's mode and the lane's class.
+The generator is in force for a dropped lane when, after the client's blocks presented before the lane, a change into generate has taken effect and no change out of generate has taken effect since (see Mode changes). While a change into generate is pending the generator is not in force, and while a change out of generate is pending it still is, whatever the client table's mode and the lane's class. After a core reset no client's generator is in force until a change into generate takes effect.
 
 The generator goes on with the client's next served block, which carries the block that the dropped lane would have carried. The generated frame then holds the error block in place of the dropped block and is otherwise whole, and the PRBS31 sequence has no gap.
 

@@ -19,7 +19,7 @@ calendar and client lookup    ``fte_lookup``        calendars A and B (60 entrie
 context store                 ``fte_context``       c x c context macros, live-value table, read selects and the same-client bypass
 column                        ``fte_column``        one test column around its generator and checker, with the mode changes and the context update
 generator                     ``fte_generator``     frame sequencing, idle insertion against a rate credit, PRBS31 advance over all of a client's data blocks in a cycle, payload expansion
-checker                       ``fte_checker``       block-type decode, idle deletion, self-synchronizing PRBS31 check, lock state, error counts
+checker                       ``fte_checker``       block-type decode, idle deletion, self-synchronizing PRBS31 check, error counts
 statistics                    ``fte_stats``         two macros per column, touched-client vectors, read-modify-write pipeline
 output multiplexer            ``fte_output``        column results back into their lanes in calendar order, egress registers
 management handler            ``fte_handler``       command decode, table writes, counter reads, responses in place, initialization flags
@@ -80,7 +80,7 @@ The macros' address and write data come straight from the stage 3 and stage 6 re
 Context store
 ~~~~~~~~~~~~~
 
-Each client's context is 64 bits. A generator context holds the LFSR state (31 bits), the credit, the frame position and the frame state. A checker context holds the last 31 received payload bits, the lock state and its run counters. Both also hold the client's effective mode and whether its incoming stream is inside a frame, so that a mode change waits for a frame boundary (Design review, S2 to S4).
+Each client's context is 64 bits. A generator context holds the LFSR state (31 bits), the credit, the frame position and the frame state. A checker context holds the last 31 received payload bits and whether they are a full history. Both also hold the client's effective mode and whether its incoming stream is inside a frame, so that a mode change waits for a frame boundary (Design review, S2 to S4).
 
 Each column writes one bank, and each bank is replicated once for each reading column. Every macro then has one read and one write, and the store takes c x c macros, named ``ctx_w_r`` for bank w read by column r (16 at four columns). Only the column that handles a client's last block in a cycle writes the context back. The live-value table (64 x 2 bits, in flops) records which bank wrote each client last, and it takes at most one write per client per cycle.
 
@@ -588,7 +588,7 @@ statistics macros               8                        4 (``stat_a_0``, ``stat
 live-value table                64 x 2 bits              64 x 1 bit
 stage 5 bypass and bank select  9:1                      5:1
 overflow path                   not needed               built (below)
-calendar entries                client, handled copy     client, handled copy, generated copy
+calendar entries                client, handled copy     client, handled copy, generate copy
 synthesized cells               51,850                   34,581 (run 27)
 outline                         224 x 112 um             167.94 x 83.97 um (below)
 =============================== ======================== ===========================================
@@ -596,11 +596,11 @@ outline                         224 x 112 um             167.94 x 83.97 um (belo
 Overflow path
 ~~~~~~~~~~~~~
 
-With two columns a cycle can bring up to four tested lanes, so the overflow path of Test columns is built. Allocation needs each lane's class before the client table read ends (Design review, D2). Each calendar entry therefore holds a copy of its client's generated bit beside the handled copy, rewritten by the same client table writes and copied by the same calendar writes (120 flops). The copy is read with the client id at stage 2, and stage 3 allocates the two columns from the stage 2 registers and the overflow register alone, beside the table read. The order is the waiting lanes, then the generate class, then the check class, each client's lanes in lane order. The overflow register holds up to two lanes for exactly one cycle, each with its block, its lane, its client and its order within the client.
+With two columns a cycle can bring up to four tested lanes, so the overflow path of Test columns is built. Allocation needs each lane's class before the client table read ends (Design review, D2). Each calendar entry therefore holds a copy of whether its client's table mode is generate beside the handled copy, rewritten by the same client table writes and copied by the same calendar writes (120 flops). The copy is read with the client id at stage 2, and stage 3 allocates the two columns from the stage 2 registers and the overflow register alone, beside the table read. The order is the waiting lanes, then the generate class, then the check class, each client's lanes in lane order. The overflow register holds up to two lanes for exactly one cycle, each with its block, its lane, its client and its order within the client.
 
 A waiting lane is one cycle late in its column. Its order fields (offset, count, last) are computed for the cycle in which it is served, over its client's waiting lanes first and then the client's new lanes, so exactly one column writes the client's context back in each cycle, and its context read sees the write of the client's earlier lanes through the loop bypass. Its checker history is the client's block before it in arrival order (Design review, D1). The column's generated block for a waiting lane reaches the output multiplexer through a formatting path one stage shorter, so that it rejoins its own lane at stage 10 and leaves with the 11-cycle latency.
 
-A dropped lane sets its client's restart mark, which the client's next new lane takes at stage 3 (Design review, D4). A dropped generate-class lane is carried down the lane pipeline with a flag that makes the output multiplexer send the error block in its place. The overflow count (16 bits, saturating) adds the lanes dropped each cycle and is read and cleared by the handler's overflow read.
+A dropped lane sets its client's restart mark, which the client's next new lane takes at stage 3 (Design review, D4). A dropped lane carries a flag and its client down the lane pipeline, and the output multiplexer sends the error block in its place when the client's generator is in force (Release 2 below). The overflow count (16 bits, saturating) adds the lanes dropped each cycle and is read and cleared by the handler's overflow read.
 
 No lane is dropped while every run of k cycles carries at most 2k + 2 tested lanes. Let cycle t drop a lane and let s be the last cycle at or before t that starts with an empty overflow register. Each cycle from s to t - 1 serves two lanes and leaves the rest waiting, so the register holds N(s) + ... + N(t-1) - 2(t - s) lanes at cycle t, where N is the number of tested lanes of a cycle. Cycle t drops a lane when these and N(t) are more than four, that is when the k = t - s + 1 cycles from s to t carry more than 2k + 2 tested lanes. The sustained workload carries two tested lanes every cycle, which meets the bound at every length. Clients that stay handled after leaving generate keep taking columns and count toward it (Design review, D5).
 
@@ -663,6 +663,25 @@ core         165.78     81.81       13,562
 
 The die area is a goal of the derivative's locked limits (at most 14,102 um²), and release 1.3 is signed off within it.
 
+Release 2
+---------
+
+Two faults of the released levels are repaired in three new levels, each laid out from synthesis with the outline, pins, settings and scripts of the level that it repairs:
+
+=================== ======================= =========================================================== ==================
+Level               Repairs                 Sources                                                     Build folder
+=================== ======================= =========================================================== ==================
+``fte_eco2``        ``fte_eco1`` (1.1)      1.1's copy with ``eco/fte_eco2_*.patch``                    ``build/fte_eco2``
+``fte_1600_eco2``   ``fte_1600`` (1.2)      the sources of ``fte_eco2``, with ``clk`` at 625.0 ps       ``build/fte_1600_eco2``
+``fte_c2_eco2``     ``fte_c2`` (1.3)        1.3's copy with ``eco/fte_c2_eco2_*.patch``                 ``build/fte_c2_eco2``
+=================== ======================= =========================================================== ==================
+
+The checker of every level counted bit errors and errored blocks only while it was locked, so a stream that never locked or that lost lock read like a clean one. The lock state is removed. The first data block after the checker starts only fills the history, and every later one is checked and counted. The stage 6 flags of the own block (errored and counted) lose their lock term, the lock tables of the checker go, and the two lock fields of the checker context become reserved bits written 0. Synthesis at four columns gives 50,717 cells against 52,274 for release 1.1.
+
+At two columns the calendar's class copy was a client's history (written to generate since the last core reset), and a dropped lane of that class left as an error block. The copy now follows the client table's mode (set by a write to generate, cleared by a write of any other mode) and only orders the lanes at stage 3. What replaces a dropped lane follows the client's mode in force instead, which only the contexts hold. A vector of 64 flops beside the live-value table, ``generating``, is written at edge 7 with the context: each column that writes a client's context back sets the client's bit to whether the written mode is generate, and a core reset clears it. Each lane carries its dropped flag and its client from stage 3 to stage 8, and the stage 9 register of a dropped lane reads its client's bit. A lane is dropped in cycle t only when two lanes are served and two wait, so in cycle t+1 both columns serve the two waiting lanes. The writes at edge t+8 therefore complete every block of the client presented before the dropped lane, and none presented after it, so the bit read at stage 8 is the mode in force just before the lane. This takes 64 flops and 128 six-bit compares for the vector, 144 flops for the lane clients of stages 3 to 8 and four 64-to-1 one-bit reads ahead of stage 9, and no path of stages 2 to 6 changes.
+
+The released levels stay as records of their runs, and the README says which fault each keeps. The ECO stage that laid out release 1.1 (``flow/eco.tcl``, ``scripts/eco_cone.py`` and its hooks) is not part of the build of the repaired levels, and it runs at commit 4440dd8.
+
 Verification
 ------------
 
@@ -674,7 +693,7 @@ Run                    What it covers
 ``workload``           Sustained traffic over all 60 slots with pass, check and generate clients. It measures the throughput (four blocks a cycle, 371.2 Gb/s of payload at 1.45 GHz and 409.6 Gb/s in the grade's runs at 1.6 GHz) and the 11-cycle latency of all blocks, checks that each tested lane finds a column at four columns, covers overflow at fewer (R3), and gives the activity for the power analysis.
 ``config_race``        Configuration races: a client table write for a client with blocks in the same cycle, in the next cycle and in flight at distances 1 to 4, a write that lands while the client's blocks are between stages 2 and 3, and two writes in one cycle (R1, S1, S5).
 ``mode_change``        Rate ramps and mode changes in mid-frame, with all egress frames whole and the PRBS31 sequence unbroken (R5, S2 to S4).
-``checker_errors``     Bit errors injected at known positions, back-to-back blocks of one client included, with exact counts and lock transitions (R6).
+``checker_errors``     Bit errors injected at known positions, back-to-back blocks of one client included, with exact counts (R6).
 ``statistics``         Strobes at the shortest interval that is taken, under full load, counter reads across a swap, several counter reads in one cycle, one client counted by one column in consecutive cycles, and a client configured in the first cycles after reset (R2, R7).
 ``calendar``           A calendar switch in mid-cycle, with lanes on A and B under traffic, and writes to the calendar in use (R8).
 ``distance``           One client at distances of 1 to 6 cycles, which walks all bypass sources and the first read from the macros (R10).
@@ -712,20 +731,23 @@ Test                     Run                                   What it covers
 ``exit_through_check``   ``+test=mode_change`` (ECO 1 and on)  a client written out of generate and through check to pass before its exit completes keeps its frame whole (E1)
 ``pass_mid_frame``       ``+test=config_race``                 a generate client written to pass in mid-frame at two columns, a whole frame and then its blocks unchanged (D5)
 ``mode_wait``            ``+test=mode_change``                 client table writes from two cycles before to one after the cycle in which the client's lanes wait (D2)
-``clean_neighbours``     ``+test=checker_errors``              clean 15G and 20G check clients on adjacent slots beside a generate client, no bit error and lock held (D1)
+``clean_neighbours``     ``+test=checker_errors``              clean 15G and 20G check clients on adjacent slots beside a generate client, no bit error (D1)
 ``late_restart``         ``+test=statistics``                  a dropped lane behind a waiting generate lane, with the restart mark from the client's first later lane (D4)
 ``restart_clients``      ``+test=statistics``                  the restart mark of every client from 1 to 58, with the dropped pair meeting the two columns in either order
 ``bound``                ``+test=calendar``                    random, at-the-bound and burst loads within the drop-free bound, with no drop (D3)
 ``adjacent``             ``+test=distance``                    a 100G client on adjacent slots, generated and checked, with its exact overflow count, and on every third slot none (D3)
 ``overflow_saturation``  ``+test=distance``                    33,000 cycles at two drops a cycle, the overflow count read at exactly 65,535, then exactly the drops made after that read
+``checker_streams``      ``+test=checker_errors`` (release 2)  a clean PRBS31 stream, a random stream, the stream's complement and a stream stuck at all ones after 20 clean blocks, each client's counts exact (R6, F3)
+``generate_history``     ``+test=calendar`` (release 2)        clients that generated and went back to pass or check, with lanes dropped every round, all 480 blocks unchanged (F1)
+``pending_entry``        ``+test=calendar`` (release 2)        a check client whose entry into generate waits for its incoming frame, dropped lanes unchanged, then error blocks once the entry takes effect and while an exit waits, and unchanged after it (F1, F2)
 ======================== ===================================== =====================================================================================================
 
-The tests of ``fte_c2`` run only in its own bench, on its patched RTL. The rows named E and D are those of Design review.
+The tests of ``fte_c2`` run only in its own bench, on its patched RTL, and those of release 2 in the benches of the repaired levels. The rows named E, D and F are those of Design review.
 
 Statistics counters at saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second bench of the same top, ``tb/fte_saturation_tb.sv``, takes the statistics counters to their largest values (24 bits for data blocks, 20 for errored blocks and bit errors) on the block's ports, at every level. It is written from Interface of the FlexE client test engine, sections Statistics and Management commands, and computes every expected value from them, not from the reference model. It reads the number of columns from the status word and gives every counted cycle exactly one tested lane per column, in lanes 0 and up, so that the allocation pointer stays where it is and each lane meets the same column for the whole run (Test columns). Command blocks go only into cycles without a tested lane. Every client is in check mode, and the bench builds each data block from the bits it has already sent, so that a block carries exactly the bit errors it chooses and three errored blocks followed by a clean one keep the checker locked. Counted traffic stops 150 cycles before each strobe and starts again 150 cycles after it.
+A second bench of the same top, ``tb/fte_saturation_tb.sv``, takes the statistics counters to their largest values (24 bits for data blocks, 20 for errored blocks and bit errors) on the block's ports, at every level. It is written from Interface of the FlexE client test engine, sections Statistics and Management commands, and computes every expected value from them, not from the reference model. It reads the number of columns from the status word and gives every counted cycle exactly one tested lane per column, in lanes 0 and up, so that the allocation pointer stays where it is and each lane meets the same column for the whole run (Test columns). Command blocks go only into cycles without a tested lane. Every client is in check mode, and the bench builds each data block from the bits it has already sent, so that a block carries exactly the bit errors it chooses. Counted traffic stops 150 cycles before each strobe and starts again 150 cycles after it.
 
 Each of its three runs takes one counter through five tests, with exact expected values:
 
