@@ -99,6 +99,80 @@ if {[worst_slack -max] < -0.02 * $period || [worst_slack -min] < -0.02 * $period
     error "route: timing is not nearly met at global route, so detailed routing is left out"
 }
 detailed_route -output_drc $results/route_drc.rpt -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+
+# Count the shapes of a net below the clock layers that lie farther than the access reach from all its pins
+proc low_shapes {net low reach} {
+    set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set count 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level >= $low} continue
+            set near 0
+            foreach pin $pins {
+                if {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach &&
+                    [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} { incr count }
+        }
+    }
+    return $count
+}
+
+# Route again, on the clock layers alone, each clock net above the leaf level that the router took below them
+# away from its pins. The router changes an M6 track with a short jog on M5 and M4 where M7 is taken, and that
+# breaks the clock layer rule; limited to the clock layers it takes M7 or another track, and pin access stays
+# open to it.
+set access_reach [expr {int(1.0 * [$block getDefUnits])}]
+set strays [lsearch -all -inline -not -exact [lmap net $trunk_nets { expr {[low_shapes $net $clock_low $access_reach] ? $net : ""} }] ""]
+puts "route: [llength $strays] clock nets above the leaf level below the clock layers away from their pins"
+if {[llength $strays]} {
+    foreach net $strays {
+        puts "route: [$net getName] routed again on $clock_trunk_layers"
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    foreach net $strays {
+        set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] >= $clock_low} continue
+            set box [$guide getBox]
+            set at_pin 0
+            foreach pin $pins {
+                if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+                    set at_pin 1
+                    break
+                }
+            }
+            if {!$at_pin} { odb::dbGuide_destroy $guide }
+        }
+    }
+    lassign [split $clock_trunk_layers -] clock_bottom clock_top
+    detailed_route -output_drc $results/route_drc_clock.rpt -bottom_routing_layer $clock_bottom -top_routing_layer $clock_top \
+        -drc_report_iter_step 5 -verbose 1
+    set left [lsearch -all -inline -not -exact [lmap net $strays { expr {[low_shapes $net $clock_low $access_reach] ? [$net getName] : ""} }] ""]
+    if {[llength $left]} {
+        error "route: still below the clock layers away from their pins: $left"
+    }
+}
 check_antennas
 write_db $results/routed.odb
 
