@@ -592,7 +592,7 @@ c2-signoff: c2
 	$(MAKE) c2-views c2-checks c2-equivalence
 
 # ---------------------------------------------------------------------------
-# Release 2: the checker counts every data block after the first, and at two columns a dropped lane is replaced
+# Repaired levels: the checker counts every data block after the first, and at two columns a dropped lane is replaced
 # only while its client's generator is in force. Each repaired level is laid out from synthesis in the outline,
 # pins and scripts of the level that it repairs.
 # ---------------------------------------------------------------------------

@@ -214,10 +214,10 @@ The derivative of the plan (two test columns with the overflow path) was reviewe
 
 The review also found within budget the context read at two columns (about 390 ps), the loop with its smaller bypass (about 500 ps), the stage 2, ingress and egress paths, 296 pins on about 85 um of M4 (one pin every six tracks), the lane buses (560 wires against about 1,050 M4 and M6 tracks in a 29 um band and about 875 M6 tracks over the macro rows), and the outline estimate (170 x 85 um holds about 36,800 padded cells at the density of ``fte``). No failure was shown in the shortened formatting path.
 
-Release 2
----------
+Repaired levels
+---------------
 
-The repairs of release 2 (the checker without its lock state, and at two columns the class copy that follows the client table's mode with the choice for a dropped lane read from the contexts) were reviewed with the requirements, the plan, the specification and the proposed change as input. The review enumerated the allocation rule over every two-cycle pattern and 300,000 random five-cycle sequences (1.41 million dropped lanes) and found no dropped lane whose stage 9 read misses an earlier block of its client or sees a later one. It also worked by hand waiting lanes of other clients, a client with lanes that wait and are dropped in one cycle, client table writes in the lane's own and the next cycle, entry and exit on a waiting lane, core reset and calendar switch. The rows below are the faults it showed, with the fix now in the plan and the specification.
+The repairs (the checker without its lock state, and at two columns the class copy that follows the client table's mode with the choice for a dropped lane read from the contexts) were reviewed with the requirements, the plan, the specification and the proposed change as input. The review enumerated the allocation rule over every two-cycle pattern and 300,000 random five-cycle sequences (1.41 million dropped lanes) and found no dropped lane whose stage 9 read misses an earlier block of its client or sees a later one. It also worked by hand waiting lanes of other clients, a client with lanes that wait and are dropped in one cycle, client table writes in the lane's own and the next cycle, entry and exit on a waiting lane, core reset and calendar switch. The rows below are the faults it showed, with the fix now in the plan and the specification.
 
 .. list-table::
    :header-rows: 1

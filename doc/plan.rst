@@ -600,7 +600,7 @@ With two columns a cycle can bring up to four tested lanes, so the overflow path
 
 A waiting lane is one cycle late in its column. Its order fields (offset, count, last) are computed for the cycle in which it is served, over its client's waiting lanes first and then the client's new lanes, so exactly one column writes the client's context back in each cycle, and its context read sees the write of the client's earlier lanes through the loop bypass. Its checker history is the client's block before it in arrival order (Design review, D1). The column's generated block for a waiting lane reaches the output multiplexer through a formatting path one stage shorter, so that it rejoins its own lane at stage 10 and leaves with the 11-cycle latency.
 
-A dropped lane sets its client's restart mark, which the client's next new lane takes at stage 3 (Design review, D4). A dropped lane carries a flag and its client down the lane pipeline, and the output multiplexer sends the error block in its place when the client's generator is in force (Release 2 below). The overflow count (16 bits, saturating) adds the lanes dropped each cycle and is read and cleared by the handler's overflow read.
+A dropped lane sets its client's restart mark, which the client's next new lane takes at stage 3 (Design review, D4). A dropped lane carries a flag and its client down the lane pipeline, and the output multiplexer sends the error block in its place when the client's generator is in force (Repaired levels below). The overflow count (16 bits, saturating) adds the lanes dropped each cycle and is read and cleared by the handler's overflow read.
 
 No lane is dropped while every run of k cycles carries at most 2k + 2 tested lanes. Let cycle t drop a lane and let s be the last cycle at or before t that starts with an empty overflow register. Each cycle from s to t - 1 serves two lanes and leaves the rest waiting, so the register holds N(s) + ... + N(t-1) - 2(t - s) lanes at cycle t, where N is the number of tested lanes of a cycle. Cycle t drops a lane when these and N(t) are more than four, that is when the k = t - s + 1 cycles from s to t carry more than 2k + 2 tested lanes. The sustained workload carries two tested lanes every cycle, which meets the bound at every length. Clients that stay handled after leaving generate keep taking columns and count toward it (Design review, D5).
 
@@ -663,8 +663,8 @@ core         165.78     81.81       13,562
 
 The die area is a goal of the derivative's locked limits (at most 14,102 um²), and release 1.3 is signed off within it.
 
-Release 2
----------
+Repaired levels
+---------------
 
 Two faults of the released levels are repaired in three new levels, each laid out from synthesis with the outline, pins, settings and scripts of the level that it repairs:
 
@@ -737,12 +737,12 @@ Test                     Run                                   What it covers
 ``bound``                ``+test=calendar``                    random, at-the-bound and burst loads within the drop-free bound, with no drop (D3)
 ``adjacent``             ``+test=distance``                    a 100G client on adjacent slots, generated and checked, with its exact overflow count, and on every third slot none (D3)
 ``overflow_saturation``  ``+test=distance``                    33,000 cycles at two drops a cycle, the overflow count read at exactly 65,535, then exactly the drops made after that read
-``checker_streams``      ``+test=checker_errors`` (release 2)  a clean PRBS31 stream, a random stream, the stream's complement and a stream stuck at all ones after 20 clean blocks, each client's counts exact (R6, F3)
-``generate_history``     ``+test=calendar`` (release 2)        clients that generated and went back to pass or check, with lanes dropped every round, all 480 blocks unchanged (F1)
-``pending_entry``        ``+test=calendar`` (release 2)        a check client whose entry into generate waits for its incoming frame, dropped lanes unchanged, then error blocks once the entry takes effect and while an exit waits, and unchanged after it (F1, F2)
+``checker_streams``      ``+test=checker_errors`` (repaired)    a clean PRBS31 stream, a random stream, the stream's complement and a stream stuck at all ones after 20 clean blocks, each client's counts exact (R6, F3)
+``generate_history``     ``+test=calendar`` (repaired)          clients that generated and went back to pass or check, with lanes dropped every round, all 480 blocks unchanged (F1)
+``pending_entry``        ``+test=calendar`` (repaired)          a check client whose entry into generate waits for its incoming frame, dropped lanes unchanged, then error blocks once the entry takes effect and while an exit waits, and unchanged after it (F1, F2)
 ======================== ===================================== =====================================================================================================
 
-The tests of ``fte_c2`` run only in its own bench, on its patched RTL, and those of release 2 in the benches of the repaired levels. The rows named E, D and F are those of Design review.
+The tests of ``fte_c2`` run only in its own bench, on its patched RTL, and those of the repaired levels in their benches. The rows named E, D and F are those of Design review.
 
 Statistics counters at saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
