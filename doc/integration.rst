@@ -1,12 +1,14 @@
 Integration of the FlexE client test engine
 ===========================================
 
-The engine is a hard block, ``fte``, placed inline in one direction of one FlexE group. The shim demux abuts its west edge, and the mux sits across a channel from its east edge. Its ports and behaviour are specified in Interface of the FlexE client test engine, and its construction in Plan of the FlexE client test engine. The figures in these notes come from the final layout of commit 2153f7b (run 8 in the run records) unless they name another run.
+The engine is a hard block (top module ``fte``) placed inline in one direction of one FlexE group. The shim demux abuts its west edge, and the mux sits across a channel from its east edge. Its ports and behaviour are specified in Interface of the FlexE client test engine, and its construction in Plan of the FlexE client test engine. It is offered in three levels: ``fte_eco2`` with four test columns at 1.45 GHz, the speed grade ``fte_1600_eco2`` at 1.6 GHz in the same outline and pins, and the derivative ``fte_c2_eco2`` with two test columns in a smaller outline. The figures in these notes are those of ``fte_eco2`` unless a section names another level. They come from the final layouts of commit 915bdad and the sign-off runs of the three levels on that commit (run 40 in the run records).
+
+The released levels ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` (1.0 to 1.3) are kept only as records of their runs, and the README lists the faults that each of them keeps.
 
 Outline and pins
 ----------------
 
-The outline is 224 x 112 um (core 221.83 x 109.62 um), a rectangle twice as long west to east as it is tall. Place it in R0 with its origin at an x that is a multiple of 0.064 um on your M7 track grid, so that its reserved tracks fall on your tracks. Signals use M1 to M7, and M8 and M9 carry power only.
+The outline of ``fte_eco2`` and ``fte_1600_eco2`` is 224 x 112 um (core 221.83 x 109.62 um), a rectangle twice as long west to east as it is tall. Place it in R0 with its origin at an x that is a multiple of 0.064 um on your M7 track grid, so that its reserved tracks fall on your tracks. Signals use M1 to M7, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +21,7 @@ The outline is 224 x 112 um (core 221.83 x 109.62 um), a rectangle twice as long
    * - west
      - ``ing_block``, ``ing_valid``, ``ing_slot``, ``ing_cal`` (296 pins)
      - M4
-     - lane 0 at the south end, 0.37 um apart
+     - lane 0 at the south end, 0.336 or 0.384 um apart (0.37 um on average)
    * - east
      - ``egr_block``, ``egr_valid``, ``egr_slot``, ``egr_cal`` (296 pins)
      - M4
@@ -27,9 +29,9 @@ The outline is 224 x 112 um (core 221.83 x 109.62 um), a rectangle twice as long
    * - north
      - ``clk``, ``rst_n``, ``tb_clk``, ``tb_rst_n``, ``tb_strobe``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (41 pins)
      - M5
-     - ``clk`` at the middle, 111.98 um from the west edge
+     - ``clk`` at the middle, its centre 111.996 um from the west edge
 
-Each lane's pins stay together, from south to north block bits 0 to 65, then valid, slot bits 0 to 5 and calendar, and lane 1 follows lane 0. Both lane edges use the same order, so a lane leaves at the height at which it entered. The other clock, reset and test pins stand beside ``clk``, 1.5 um apart, and each core scan chain's pins stand above the slice of the core that its flops occupy. The LEF view gives the exact position of every pin.
+Each lane's pins stay together, from south to north block bits 0 to 65, then valid, slot bits 0 to 5 and calendar, and lane 1 follows lane 0. Both lane edges use the same order, so a lane leaves at the height at which it entered. The other clock, reset and test pins stand beside ``clk``, 1.488 or 1.536 um apart, and each core scan chain's pins stand above the slice of the core that its flops occupy. The LEF view gives the exact position of every pin.
 
 Clocks
 ------
@@ -51,7 +53,7 @@ Clocks
      - 200 MHz
      - asynchronous to ``clk``
 
-The two clocks cross only inside the block, so treat them as asynchronous. ``make clock-report`` measures the ``clk`` tree on the final layout, each corner alone in its session with the routed parasitics. The port registers are the registers that take an ingress lane or drive an egress lane or a scan output.
+The two clocks cross only inside the block, so treat them as asynchronous. The clock report of each level's checks (``make eco2-checks``, ``make grade2-checks`` and ``make c2eco2-checks``) measures the ``clk`` tree on the final layout, each corner alone in its session with the routed parasitics. The port registers are the registers that take an ingress lane or drive an egress lane or a scan output.
 
 .. list-table::
    :header-rows: 1
@@ -63,22 +65,22 @@ The two clocks cross only inside the block, so treat them as asynchronous. ``mak
      - Port registers from their mean (ps)
      - Macro lead (ps)
    * - slow (SS)
-     - 278.8 to 297.6, mean 288.0
-     - 18.8
-     - within 9.0
-     - 68.6 to 90.6
+     - 287.3 to 305.2, mean 295.7
+     - 17.9
+     - within 8.8
+     - 78.4 to 93.5
    * - typical (TT)
-     - 205.8 to 219.8, mean 213.3
-     - 14.0
-     - within 7.6
-     - 49.1 to 65.5
+     - 212.1 to 225.9, mean 219.0
+     - 13.8
+     - within 5.9
+     - 56.6 to 68.7
    * - fast (FF)
-     - 164.9 to 178.1, mean 171.7
-     - 13.2
-     - within 6.8
-     - 37.9 to 51.3
+     - 169.8 to 182.0, mean 176.0
+     - 12.2
+     - within 4.9
+     - 44.3 to 54.0
 
-The register files' clock pins are taken from an earlier tap and lead the registers that launch into them by the figures in the last column. The Liberty views carry the insertion delay as the latency of the clock pin at each corner, and ``make views-check`` has compared it with the block's own timing (see Hand-off views).
+The register files' clock pins are taken from an earlier tap and lead the registers that launch into them by the figures in the last column. The Liberty views carry the insertion delay as the latency of the clock pin at each corner, and the views check has compared it with the block's own timing (see Hand-off views).
 
 Resets
 ------
@@ -110,21 +112,21 @@ Reserved M7 tracks
 
 One M7 track in four is kept free of every block shape for your routing across the block from north to south. These are the tracks at x = 0.016 + 0.256k um from the block's west edge, for k from 0 to 874, which is every fourth track of the 0.064 um M7 grid, starting with the first, over the full height. You can run a minimum-width wire (0.032 um) on each of them. The nearest block shapes on M7 are the grid's via pads and signal wires, 0.032 um wide, which stand at least 0.032 um from such a wire where the spacing table asks 0.032 um, and the pads 0.096 um. The rules report measures that clearance on the routed block under the technology LEF's M7 spacing table (runs/register_file_grid.rst), and the end-of-line rules are left to the router's own check, which found no marker.
 
-The LEF view gives each reserved track an open channel 0.096 um wide over the whole block, and covers the strips between the channels with obstructions that carry ``DESIGNRULEWIDTH 0.032``, because the block's shapes there are of minimum width. ``make views-check`` holds the abstract to the routed block and to that spacing.
+The LEF view gives each reserved track an open channel 0.096 um wide over the whole block, and covers the strips between the channels with obstructions that carry ``DESIGNRULEWIDTH 0.032``, because the block's shapes there are of minimum width. The views check holds the abstract to the routed block and to that spacing.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` enter on the block's M9 straps, which are its supply pins: 20 VDD and 21 VSS straps, 1.6 um wide, one pair every 10.752 um across the block. The LEF view also gives the M8 straps (1.6 um, one pair every 5.4 um) as supply pins. Connect your grid to the M9 straps along their length.
 
-The specification holds the block's static drop within 2% of the supply on each rail (14 mV at 0.7 V, the typical corner) from those pins, with each macro taken as 1.5 mW. The sign-off command's analysis counts each register file at its Liberty power, a placeholder of about 7.9 mW, plus the 1.5 mW of the limits, about 9.4 mW in all, which is stricter than the specification. With that power the drop in run 8 was 9.9 mV (1.41%) on VDD and 8.9 mV (1.27%) on VSS, at cells at the foot of the clock trunk by the south macro row, and 0.93% and 0.80% at the worst register file's pins. The analysis is static, with ideal supplies at the M9 pins. The drop in your grid down to those pins adds to the block's, so your share of the chip's budget is what remains after the block's share.
+The specification holds the block's static drop within 2% of the supply on each rail (14 mV at 0.7 V, the typical corner) from those pins, with each macro taken as 1.5 mW. The sign-off command's analysis counts each register file at its Liberty power, a placeholder of about 8.0 mW at 1.45 GHz, plus the 1.5 mW of the limits, about 9.5 mW in all, which is stricter than the specification. With that power the drop in run 40 was 9.59 mV (1.37%) on VDD, at a macro clock buffer of the south row, and 8.32 mV (1.19%) on VSS, at a macro clock buffer of the north row. The drop at the register files' own pins was not measured. The analysis is static, with ideal supplies at the M9 pins. The drop in your grid down to those pins adds to the block's, so your share of the chip's budget is what remains after the block's share.
 
-The block draws 280.3 mW in the sign-off power check at the typical corner on the sustained workload (run 8), of which the 24 register files take about 227 mW at their Liberty power plus 1.5 mW each. At the specification's 1.5 mW a register file the total would be about 90 mW.
+The block draws 280.2 mW in the sign-off power check at the typical corner on the sustained workload (run 40), of which the 24 register files take 227.0 mW at their Liberty power plus 1.5 mW each. At the specification's 1.5 mW a register file the total would be about 89 mW.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database and writes them to ``build/views/``, and ``make gds`` writes the GDS to ``build/flow/final.gds``. ``make views-check`` compares the abstract and each Liberty view with the routed block, and ``make views-tests`` shows both checks failing on their bad cases. The record of those runs is runs/handoff_views.rst.
+``make eco2-views`` builds the views of ``fte_eco2`` from its final database, writes them to ``build/fte_eco2/views/`` and compares the abstract and each Liberty view with the routed block. ``make eco2`` writes the GDS to ``build/fte_eco2/flow/final.gds``. ``make signoff`` also shows both checks failing on their bad cases. The checks and their first runs are recorded in runs/handoff_views.rst.
 
 .. list-table::
    :header-rows: 1
@@ -155,27 +157,22 @@ Hand-off views
 Test mode and scan
 ------------------
 
-Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. ``scan_in[j]`` and ``scan_out[j]`` belong to chain j. Chains 0 to 15 are on ``clk`` and hold 688 or 689 flops each, and chain 16 is on ``tb_clk`` and holds 3. Each chain runs on one clock, so no lockup latch is needed between them.
+Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. ``scan_in[j]`` and ``scan_out[j]`` belong to chain j. Chains 0 to 15 are on ``clk`` and hold 692 or 693 flops each, and chain 16 is on ``tb_clk`` and holds 3. Each chain runs on one clock, so no lockup latch is needed between them.
 
-To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``tb_clk`` at up to 200 MHz. A chain of n flops takes n cycles to load or unload. The scan flops are ASAP7 ``SDFH`` cells, which pass data on from their inverting output, so a bit is inverted at each flop along a chain: a bit that enters a chain of n flops leaves it inverted when n is odd. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the logic directly, and every clock gate is open while ``scan_en`` is 1. ``make scan-shift`` shifts a pattern through every chain of the routed netlist in simulation.
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``tb_clk`` at up to 200 MHz. A chain of n flops takes n cycles to load or unload. The scan flops are ASAP7 ``SDFH`` cells, which pass data on from their inverting output, so a bit is inverted at each flop along a chain: a bit that enters a chain of n flops leaves it inverted when n is odd. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the logic directly, and every clock gate is open while ``scan_en`` is 1. The scan shift of each level's checks shifts a pattern through every chain of the routed netlist in simulation.
 
-ECO 1
------
+Speed grade fte_1600_eco2
+-------------------------
 
-ECO 1 changes one firmware rule and nothing at the pins: the ports, pin places, clock figures, port budgets, supply hookup and reserved tracks stay those of release 1.0, and the ECO's own hand-off views are written from its layout (``make eco-views``, under ``build/fte_eco1/views``). With it, a client that has been written to generate stays handled until the next core reset, so a client written out of generate and then through check to pass before its exit is complete keeps its last generated frame whole. Release 1.1 is the 1.0 layout with ECO 1. Firmware for a block of release 1.0 must keep the 1.0 rule that Interface of the FlexE client test engine states under Mode changes.
-
-Speed grade fte_1600
---------------------
-
-The grade ``fte_1600`` is the function of release 1.1 closed at 1.6 GHz (625.0 ps), and it is released as 1.2. It keeps the outline, the pins, their layers and their order, the supply straps and the reserved M7 tracks of ``fte``: every one of the 635 pins of its final DEF stands where release 1.0 has it, on the same layer and with the same shape, so the grade drops into the same floorplan slot, and no pin moved. The firmware rule is that of release 1.1. The grade's views are written from its own layout (``make grade-views``, under ``build/fte_1600/views``), and they are what differs between the grades:
+The grade ``fte_1600_eco2`` is the function of ``fte_eco2`` closed at 1.6 GHz (625.0 ps). It keeps the outline, the pins, their layers and their order, the supply straps and the reserved M7 tracks of ``fte_eco2``. Every one of the 635 pins of its final DEF stands where ``fte_eco2`` has it, on the same layer and with the same shape, so the grade drops into the same floorplan slot. Its firmware rules are those of ``fte_eco2``. The grade's views are written from its own layout (``make grade2-views``, under ``build/fte_1600_eco2/views``), and they are what differs between the two levels:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - ``fte`` and ``fte_eco1`` (1.0, 1.1)
-     - ``fte_1600`` (1.2)
+     - ``fte_eco2``
+     - ``fte_1600_eco2``
    * - ``clk`` in ``func``
      - 1.45 GHz (689.65 ps)
      - 1.6 GHz (625.0 ps)
@@ -189,44 +186,44 @@ The grade ``fte_1600`` is the function of release 1.1 closed at 1.6 GHz (625.0 p
      - 275.9 ps
      - 250.0 ps
    * - insertion delay at SS, mean, and skew
-     - 288.0 ps, 18.8 ps (1.0)
-     - 298.9 ps, 18.5 ps
+     - 295.7 ps, 17.9 ps
+     - 301.6 ps, 20.9 ps
    * - insertion delay at FF, mean, and skew
-     - 171.7 ps, 13.2 ps (1.0)
-     - 177.4 ps, 11.5 ps
+     - 176.0 ps, 12.2 ps
+     - 179.0 ps, 14.3 ps
    * - macro lead at FF, least
-     - 37.9 ps (1.0)
-     - 48.7 ps
+     - 44.3 ps
+     - 47.8 ps
    * - power in the sign-off check (typical, sustained workload)
-     - 280.5 mW (1.1)
-     - 307.8 mW
+     - 280.2 mW
+     - 306.8 mW
    * - static drop, VDD and VSS
-     - 1.42% (1.1)
-     - 1.61%, 1.31%
+     - 1.37%, 1.19%
+     - 1.44%, 1.32%
    * - logic cells, SLVT share
-     - 61,863, 19.5% (1.0)
-     - 63,733, 26.3%
+     - 60,595, 15.9%
+     - 62,682, 22.0%
 
-Scan shift, the time base and the resets are as in ``fte``: the reset lengths are given in cycles, so at 1.6 GHz ``rst_n`` must be held low for at least 8 cycles of 625 ps. The chains hold 692 or 693 flops on ``clk`` and 3 on ``tb_clk``, as in release 1.1. The grade draws more power than ``fte`` at the same activity a cycle, since its clock is 10% faster and it has more SLVT cells, so give its slot the grade's figures.
+Scan shift, the time base and the resets are as in ``fte_eco2``. The reset lengths are given in cycles, so at 1.6 GHz ``rst_n`` must be held low for at least 8 cycles of 625 ps. The chains hold 692 or 693 flops on ``clk`` and 3 on ``tb_clk``, as in ``fte_eco2``. The grade draws about 10% more power than ``fte_eco2`` on the same workload, because its clock is 10% faster, so give its slot the grade's figures.
 
-Derivative fte_c2
------------------
+Derivative fte_c2_eco2
+----------------------
 
-The derivative ``fte_c2`` is the function of release 1.1 at two test columns, signed off within its frozen outline and released as 1.3. It has the ports, pin layers and pin order of ``fte`` on the edges of a smaller outline, the clocks, modes, resets and scan of ``fte``, and the reserved M7 tracks, one in four, across its width. Figures below are those of release 1.3 (``make signoff`` and the release run on commit 9f7e800, runs 31 and 32 in the run records), whose layout is that of its first full pass (run 27) byte for byte. Its hand-off views are written by ``make c2-views`` under ``build/fte_c2/views``.
+The derivative ``fte_c2_eco2`` is the function of ``fte_eco2`` at two test columns. It has the ports, pin layers and pin order of ``fte_eco2`` on the edges of a smaller outline, the clocks, modes, resets and scan of ``fte_eco2``, and the reserved M7 tracks, one in four, across its width. Its hand-off views are written by ``make c2eco2-views`` under ``build/fte_c2_eco2/views``.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - ``fte`` (1.0)
-     - ``fte_c2``
+     - ``fte_eco2``
+     - ``fte_c2_eco2``
    * - die
      - 224 x 112 um
      - 167.94 x 83.97 um
    * - lane pins on the west and east edges (M4)
-     - 0.37 um apart
-     - 0.28 um apart
+     - 0.336 or 0.384 um apart
+     - 0.240 or 0.288 um apart
    * - reserved M7 tracks
      - 875
      - 656
@@ -234,28 +231,28 @@ The derivative ``fte_c2`` is the function of release 1.1 at two test columns, si
      - 24
      - 8
    * - insertion delay at SS, mean, and skew
-     - 288.0 ps, 18.8 ps
-     - 268.2 ps, 17.4 ps
+     - 295.7 ps, 17.9 ps
+     - 270.2 ps, 23.8 ps
    * - insertion delay at FF, mean, and skew
-     - 171.7 ps, 13.2 ps
-     - 159.1 ps, 10.3 ps
+     - 176.0 ps, 12.2 ps
+     - 160.2 ps, 15.3 ps
    * - macro lead at FF, least
-     - 37.9 ps
-     - 48.2 ps
+     - 44.3 ps
+     - 42.7 ps
    * - power in the sign-off check (typical, sustained workload)
-     - 280.3 mW
-     - 111.7 mW
+     - 280.2 mW
+     - 112.4 mW
    * - static drop, VDD and VSS
-     - 1.41%, 1.27%
-     - 1.54%, 1.49%
+     - 1.37%, 1.19%
+     - 1.50%, 1.80%
    * - logic cells, SLVT share
-     - 61,863, 19.5%
-     - 40,394, 12.6%
+     - 60,595, 15.9%
+     - 41,144, 7.7%
    * - scan chains on ``clk``, flops each
-     - 16, 688 or 689
-     - 16, 528 or 529
+     - 16, 692 or 693
+     - 16, 541 or 542
 
-Firmware for the derivative must allow for its two columns. The status read gives 2. At most two blocks a cycle can be generated or checked, and no block is dropped from test while every run of k cycles carries at most 2k + 2 tested lanes, so give the derivative calendars that spread each tested client's slots (a client on every third slot never exceeds two lanes a cycle). A dropped lane is counted, and the overflow read (opcode 0x07) returns and clears the count. The specification, Two test columns, gives the rest.
+Firmware for the derivative must allow for its two columns. The status read gives 2. At most two blocks a cycle can be generated or checked, and no block is dropped from test while every run of k cycles carries at most 2k + 2 tested lanes, so give the derivative calendars that spread each tested client's slots (a client on every third slot never exceeds two lanes a cycle). A dropped lane leaves as an error block while its client's generator is in force and unchanged otherwise. It is counted, and the overflow read (opcode 0x07) returns and clears the count. The specification, Two test columns, gives the rest.
 
 Estimates
 ---------
@@ -267,6 +264,6 @@ What was not checked
 
 - The views were not given to the sign-off command, and no chip-level flat timing was run with them.
 - The port timing of the views was compared for ``clk`` and the lane ports only, in functional mode. ``tb_strobe``, the scan ports, ``tb_clk``'s insertion delay and the shift mode were not compared.
-- The abstract was routed over in a trial with the layout tool's router only, and that trial did not check end-of-line rules or a via from a reserved track to M8.
-- The design-rule deck ran on 56 of the die's 276 windows, as the sign-off command samples it. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices.
+- No abstract of the three levels was routed over. The one trial, on an earlier abstract from the same script, used the layout tool's router only and did not check end-of-line rules or a via from a reserved track to M8.
+- The design-rule deck ran on 56 of the die's 276 windows (36 of 153 in ``fte_c2_eco2``), as the sign-off command samples it. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices.
 - The drop at the specification's 1.5 mW a register file was not run.

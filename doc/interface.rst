@@ -392,7 +392,7 @@ No lane is dropped while every run of ``k`` consecutive cycles (``k`` of 1 or mo
 Overflow count
 ~~~~~~~~~~~~~~
 
-The overflow count holds the number of tested lanes dropped since the last overflow read or core reset. It is 16 bits wide and saturates at 65,535. It is read, and cleared, with a command that only ``fte_c2`` accepts.
+The overflow count holds the number of tested lanes dropped since the last overflow read or core reset. It is 16 bits wide and saturates at 65,535. It is read, and cleared, with a command that only ``fte_c2_eco2`` accepts.
 
 .. list-table::
    :header-rows: 1
