@@ -642,7 +642,7 @@ define repaired_level
 $(1)_make = $$(MAKE) --no-print-directory LEVEL=$(2) CORE_PERIOD_PS=$(4) DESIGN=build/$(2)/design.json \
 	BUILD=build/$(2)/flow VIEWS=build/$(2)/views VERIF=build/$(2)/verif
 
-.PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-groute $(1) $(1)-views $(1)-checks $(1)-equivalence $(1)-signoff
+.PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-groute $(1) $(1)-views $(1)-checks $(1)-equivalence $(1)-picture $(1)-signoff
 
 $(1)-sources: build/$(2)/design.json
 
@@ -673,6 +673,10 @@ $(1)-checks: $(1)
 # The synthesis against the patched RTL, then the routed netlist against the synthesis
 $(1)-equivalence: $(1)
 	@$$($(1)_make) equivalence NETLIST=build/$(2)/flow/final.v
+
+# The layout picture, drawn from the level's own final DEF at its own period
+$(1)-picture: $(1)
+	@$$($(1)_make) picture
 
 # The command first, then the project's checks
 $(1)-signoff: $(1)
