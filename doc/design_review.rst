@@ -237,7 +237,7 @@ The repairs (the checker without its lock state, and at two columns the class co
      - medium
      - A write to generate in the lane's own cycle, with the client's earlier lanes waiting and a later one dropped: the entry takes effect at a waiting lane in the next cycle, so the dropped lane must leave as an error block although its class is still check. A model that chose the block by class at the drop gets this and the reverse case wrong.
      - The specification chooses the block by the mode in force after every earlier block of the client, waiting ones included, and the model decides once the two waiting lanes in front of the dropped one are served.
-     - test ``drop_across_generate_write`` in ``mode_wait`` (run ``+test=mode_change +then=exit_through_check,mode_wait``), with the incoming frame ended first so that every dropped lane leaves as an error block; test ``pending_entry``
+     - test ``drop_across_generate_write`` in ``mode_wait`` (run ``+test=mode_change +then=exit_through_check,mode_wait,exact_starts``), with the incoming frame ended first so that every dropped lane leaves as an error block; test ``pending_entry``
    * - F3
      - medium
      - A check client starts, gets one clean data block and then one with bit 40 inverted. Without the lock the block counts, so the RTL gives 2 errored blocks and 3 bit errors where the old text and model gave 0. The first block of an all-ones payload after a clean start gives fewer than 64 bit errors, since it is still predicted from clean bits.

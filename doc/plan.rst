@@ -740,6 +740,7 @@ Test                     Run                                   What it covers
 ``checker_streams``      ``+test=checker_errors`` (repaired)    a clean PRBS31 stream, a random stream, the stream's complement and a stream stuck at all ones after 20 clean blocks, each client's counts exact (R6, F3)
 ``generate_history``     ``+test=calendar`` (repaired)          clients that generated and went back to pass or check, with lanes dropped every round, all 480 blocks unchanged (F1)
 ``pending_entry``        ``+test=calendar`` (repaired)          a check client whose entry into generate waits for its incoming frame, dropped lanes unchanged, then error blocks once the entry takes effect and while an exit waits, and unchanged after it (F1, F2)
+``exact_starts``         ``+test=mode_change`` (repaired)      generate clients at rates 32 to 256 whose credit reaches exactly 256 at a start decision, on every block place of a cycle in each column, with one or two lanes a cycle and never more than two tested lanes
 ======================== ===================================== =====================================================================================================
 
 The tests of ``fte_c2`` run only in its own bench, on its patched RTL, and those of the repaired levels in their benches. The rows named E, D and F are those of Design review.

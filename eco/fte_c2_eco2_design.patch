@@ -1,10 +1,12 @@
 --- a/design.json
 +++ b/design.json
-@@ -34,9 +34,9 @@
+@@ -33,10 +33,10 @@
+     "plusargs": [
        "+test=workload",
        "+test=config_race +then=pass_mid_frame",
-       "+test=mode_change +then=exit_through_check,mode_wait",
+-      "+test=mode_change +then=exit_through_check,mode_wait",
 -      "+test=checker_errors +then=clean_neighbours",
++      "+test=mode_change +then=exit_through_check,mode_wait,exact_starts",
 +      "+test=checker_errors +then=clean_neighbours,checker_streams",
        "+test=statistics +then=late_restart,restart_clients",
 -      "+test=calendar +then=bound",
