@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/`` (``build/fte_eco1/flow/`` for the ECO, ``build/fte_1600/flow/`` for the grade and ``build/fte_c2/flow/`` for the derivative). Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
+Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty in func mode. Slack and area figures come from the run's own reports under ``build/flow/`` (``build/fte_eco1/flow/`` for the ECO, ``build/fte_1600/flow/`` for the grade and ``build/fte_c2/flow/`` for the derivative, and ``build/fte_eco2/flow/``, ``build/fte_1600_eco2/flow/`` and ``build/fte_c2_eco2/flow/`` for the repaired levels, whose rows give their figures in that order). Timing before the clock tree is with ideal clocks and placement parasitics. The commit is the one whose files made the run.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +386,76 @@ Each row is one run of the flow at full size, at the slow corner (SS, 0.63 V, 10
      - 0 router, 0 deck
      - as released
      - as released
+   * - 37
+     - repaired levels' bench: the new tests on the released RTL (each fails) and the command's function checks on the repaired copies (each PARTIAL with its checks passed), saturation runs (simulation only)
+     - 0952396
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 38
+     - repaired levels from synthesis to GDS side by side, the command's layout, logic and timing checks (19 passed on each) and the project's checks; the grade's rules report fails on one clock net
+     - 6e2dbeb
+     - +21.9, +17.7, +18.0 (flow)
+     - 0
+     - +8.0, +8.1, +8.0 (FF, flow)
+     - 349, 398, 342 tracks, none short
+     - 0 router
+     - 50,717, 51,392, 35,155 synthesized
+     - 9,630, 9,869, 6,821 cells
+   * - 39
+     - route stage routes a clock net that left M6 and M7 again on those layers alone; the grade rerouted, the other two byte for byte
+     - 915bdad
+     - +16.0 (grade, flow)
+     - 0
+     - +8.1 (FF, flow)
+     - as run 38
+     - 0 router
+     - as run 38
+     - as run 38
+   * - 40
+     - ``signoff run --record`` on each repaired level: SIGNOFF PASS at each; the grade's run overlapped a rebuild of its layout at the wrong period and is not counted
+     - 915bdad
+     - +30.5, (+23.6), +22.8
+     - 0
+     - +7.8, (+7.7), +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 50,536, 51,135, 35,060 logic
+     - 9,630, 9,869, 6,821 cells
+   * - 41
+     - ``make signoff`` on a fresh clone, stopped after the flows: two final DEFs as in run 40, the grade's as run 39 made it
+     - 6062d59
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 42
+     - the grade rebuilt at 625 ps, its project checks and ``signoff run --record``: SIGNOFF PASS, the figures of its rows unchanged
+     - 6062d59
+     - +23.6
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 51,135 logic
+     - 9,869 cells
+   * - 43
+     - ``make signoff`` on a fresh clone with an emptied build folder: the three repaired levels to GDS with views, own checks, proofs and sign-off runs, each SIGNOFF PASS with record, every final DEF as in runs 40 to 42
+     - 91c8171
+     - +30.5, +23.6, +22.8
+     - 0
+     - +7.8, +7.7, +7.7 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 50,536, 51,135, 35,060 logic
+     - 9,630, 9,869, 6,821 cells
 
 Records of the runs that decided something:
 
@@ -409,3 +479,4 @@ Records of the runs that decided something:
 - ``release_1_3.rst``: the release 1.3 runs (30 to 32), with the verdict lines of every level, the final DEF of each against its release, the release run's verdict lines and figures, ``signoff_release_1_3_excerpt.txt``, the verdict lines of every level in run 31, and ``rules_report_release_1_3.txt``, the rules report of the derivative's release layout.
 - ``saturation.rst``: the statistics counters at saturation (runs 33 to 35): the saturation bench's runs on every level with their cycles and times, the copies whose counters wrap or saturate early and the lines that caught them, and the command's coverage before and after.
 - ``signoff_run36.rst``: ``make signoff`` at the head (run 36) with the extra bench in every configuration: the verdict of every level, the final DEFs against the releases, the figures of every level and of the project's checks, what differs from run 31 and what the run did not cover; ``signoff_run36_excerpt.txt`` holds its verdict lines.
+- ``repaired_levels.rst``: the repaired levels (runs 37 to 43): the faults and the repair, the new tests failing on the released RTL, the first layouts and the clock net that left M6 and M7 in the grade, the route stage's fix, the sign-off runs, the grade's run that overlapped a rebuild, the test for the generator's start decisions, the CI rehearsal and ``make signoff`` run 43; ``signoff_repaired_levels_excerpt.txt`` holds the verdict lines of run 43 and ``rules_report_repaired_levels.txt`` the rules reports of its three layouts.
