@@ -1,7 +1,7 @@
 Integration of the FlexE client test engine
 ===========================================
 
-The engine is a hard block (top module ``fte``) placed inline in one direction of one FlexE group. The shim demux abuts its west edge, and the mux sits across a channel from its east edge. Its ports and behaviour are specified in Interface of the FlexE client test engine, and its construction in Plan of the FlexE client test engine. It is offered in three levels: ``fte_eco2`` with four test columns at 1.45 GHz, the speed grade ``fte_1600_eco2`` at 1.6 GHz in the same outline and pins, and the derivative ``fte_c2_eco2`` with two test columns in a smaller outline. The figures in these notes are those of ``fte_eco2`` unless a section names another level. They come from the final layouts of commit 915bdad and the sign-off runs of the three levels on that commit (run 40 in the run records).
+The engine is a hard block (top module ``fte``) placed inline in one direction of one FlexE group. The shim demux abuts its west edge, and the mux sits across a channel from its east edge. Its ports and behaviour are specified in Interface of the FlexE client test engine, and its construction in Plan of the FlexE client test engine. It is offered in three levels: ``fte_eco2`` with four test columns at 1.45 GHz, the speed grade ``fte_1600_eco2`` at 1.6 GHz in the same outline and pins, and the derivative ``fte_c2_eco2`` with two test columns in a smaller outline. The figures in these notes are those of ``fte_eco2`` unless a section names another level. They come from ``make signoff`` on a fresh clone of commit 91c8171 (run 43 in the run records), whose final layouts are those of the first sign-off runs of the three levels (run 40).
 
 The released levels ``fte``, ``fte_eco1``, ``fte_1600`` and ``fte_c2`` (1.0 to 1.3) are kept only as records of their runs, and the README lists the faults that each of them keeps.
 
@@ -119,9 +119,9 @@ Power
 
 ``VDD`` and ``VSS`` enter on the block's M9 straps, which are its supply pins: 20 VDD and 21 VSS straps, 1.6 um wide, one pair every 10.752 um across the block. The LEF view also gives the M8 straps (1.6 um, one pair every 5.4 um) as supply pins. Connect your grid to the M9 straps along their length.
 
-The specification holds the block's static drop within 2% of the supply on each rail (14 mV at 0.7 V, the typical corner) from those pins, with each macro taken as 1.5 mW. The sign-off command's analysis counts each register file at its Liberty power, a placeholder of about 8.0 mW at 1.45 GHz, plus the 1.5 mW of the limits, about 9.5 mW in all, which is stricter than the specification. With that power the drop in run 40 was 9.59 mV (1.37%) on VDD, at a macro clock buffer of the south row, and 8.32 mV (1.19%) on VSS, at a macro clock buffer of the north row. The drop at the register files' own pins was not measured. The analysis is static, with ideal supplies at the M9 pins. The drop in your grid down to those pins adds to the block's, so your share of the chip's budget is what remains after the block's share.
+The specification holds the block's static drop within 2% of the supply on each rail (14 mV at 0.7 V, the typical corner) from those pins, with each macro taken as 1.5 mW. The sign-off command's analysis counts each register file at its Liberty power, a placeholder of about 8.0 mW at 1.45 GHz, plus the 1.5 mW of the limits, about 9.5 mW in all, which is stricter than the specification. With that power the drop in run 43 was 9.59 mV (1.37%) on VDD, at a macro clock buffer of the south row, and 8.32 mV (1.19%) on VSS, at a macro clock buffer of the north row. The drop at the register files' own pins was not measured. The analysis is static, with ideal supplies at the M9 pins. The drop in your grid down to those pins adds to the block's, so your share of the chip's budget is what remains after the block's share.
 
-The block draws 280.2 mW in the sign-off power check at the typical corner on the sustained workload (run 40), of which the 24 register files take 227.0 mW at their Liberty power plus 1.5 mW each. At the specification's 1.5 mW a register file the total would be about 89 mW.
+The block draws 280.2 mW in the sign-off power check at the typical corner on the sustained workload (run 43), of which the 24 register files take 227.0 mW at their Liberty power plus 1.5 mW each. At the specification's 1.5 mW a register file the total would be about 89 mW.
 
 Hand-off views
 --------------
