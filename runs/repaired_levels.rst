@@ -213,10 +213,10 @@ The project's own checks, from the run's log:
      - PASS, 144 trunk nets, 0 of 31,981 unpadded
      - PASS, 144 trunk nets, 0 of 31,481
      - PASS, 121 trunk nets, 0 of 23,034
-   * - SLVT share of logic cells (limit 32%)
-     - 15.9%
-     - 22.0%
-     - 7.7%
+   * - SLVT share of logic cells (limit 32%); utilization overall and in the band with padding on the final layout
+     - 15.9%; 67.1%, 67.5%
+     - 22.0%; 68.1%, 68.5%
+     - 7.7%; 69.7%, 67.5%
    * - scan shift through every chain
      - PASS, 17 chains, 11,084 flops
      - PASS, 17 chains, 11,084 flops
